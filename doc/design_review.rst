@@ -1,0 +1,245 @@
+Nesosilicate-IWF design review
+==============================
+
+Before any design work the plan was reviewed by readers who had only the requirements and the plan.
+They worked concrete cases through it step by step (data rates, memory and flop counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, resets and the
+design's own hazards) and reported only faults that they could show with a failing case. The plan was
+then fixed, and the specification carries every fix as stated below.
+
+Bench runs are those of the top-level testbench, described in the verification plan. Unit benches
+test one unit on its own. Sign-off checks are named as the sign-off command names
+them. "Planned" marks a run that needs a netlist or layout that has not been built yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A container word completes two or three samples, so inside a container a lane yields 32
+       samples in 15 ``rx_clk`` cycles. With one sample per elastic buffer entry the buffer needs
+       491.52 M writes a second against 368.64 M pointer steps and overflows in the first container,
+       and several writes a cycle would move the Gray pointer by several codes.
+     - serious
+     - The lane sends one entry for each container word that completes a sample, holding up to three
+       samples with their count, container and first position. That is at most one write each
+       ``rx_clk`` cycle. A write into a full buffer is dropped and counted in ``SLIP_COUNT``.
+     - ``workload`` and ``alignment`` (``SLIP_COUNT`` stays 0), and the lane unit bench, which asserts
+       that the write pointer moves by at most one code a cycle
+   * - R2
+     - With the ring read in natural time order, stage 3 swaps time bits 7 and 0 and leaves index
+       bit 0 on time bit 7, where stage 10 needs it on bit 0. That costs a second 127-deep shuffle
+       (16 kbit), or two SRAMs beyond the 22 of the floorplan.
+     - serious
+     - The ring read puts index bit 7 on time bit 0 (path ``p`` takes ``x[256p + t/2 + 128 (t mod 2)]``
+       in cycle ``t``), so stage 3 needs no shuffle. The 127- and 63-deep shuffles of stages 4 and 5
+       are the four regfile macros, and the shorter ones are flops.
+     - FFT unit bench against the model and ring_read unit bench. Planned: macro and cell count of the
+       first synthesis run
+   * - R3
+     - Stage 1 leaves ``k0`` on the upper path bit and stage 2 leaves ``k1`` on the lower, so paths 1
+       and 2 carry bins ``4m+2`` and ``4m+1``. A word-address permutation alone swaps resource
+       elements 1 and 2, 5 and 6, 9 and 10 of every PRB.
+     - serious
+     - Paths 1 and 2 are crossed at the reorder write, so reorder word ``m`` holds bins ``4m`` to
+       ``4m+3`` in order.
+     - ``workload`` and ``alignment``, which bit-match every packet against the reference model
+   * - R4
+     - Carrier ``c+2`` enters the FFT 512 cycles after carrier ``c`` and writes ``c``'s reorder bank
+       from about cycle 832, while ``c``'s packet is read until about cycle 786. A ``m_axis_tready``
+       low run of more than about 46 cycles inside a packet corrupts it, and a 50GbE MAC or a pause
+       frame gives far longer ones.
+     - serious
+     - The FFT, its shuffle memories, the ring read and the reorder writes advance on one common
+       enable, which falls while the bank to be written next still holds unread bins. The stall
+       reaches the scheduler and the ring's slack takes it. Past the drop limit of 1,984 samples a
+       carrier-symbol is dropped whole at its turn and counted in ``DROP_COUNT``. A packet is never
+       cut.
+     - ``backpressure`` (long and random low runs, bit match and ``DROP_COUNT``), and the FFT unit
+       bench (stalls at random phases)
+   * - R5
+     - Positions wrap at 1,228,800 samples, and with 307 samples of skew the earliest carrier wraps
+       before the latest has finished the frame's last symbol. The least written position never
+       passes that symbol's end, 16 packets are lost in every frame, and the timestamp takes the
+       next frame's number.
+     - serious
+     - Every sample carries an air index across frames (frame number times 1,228,800, plus
+       position, minus ``LANE_OFFSET``), indices are compared by their signed difference, and the
+       timestamp comes from the symbol's own index.
+     - ``alignment`` (its symbols straddle a frame boundary) and the scheduler unit bench
+   * - R6
+     - The period budget counted no flop. A scan flop at SS takes about 100 to 125 ps from clock to
+       output and 25 to 40 ps of setup, so 941 ps leaves about 720 ps of logic and wire between
+       neighbouring registers and 650 ps across clock branches, not 860 ps.
+     - moderate
+     - Logic is pipelined to 720 ps between neighbouring registers and 650 ps across branches. The
+       general rotator's multipliers and the path from the group mux to the FFT input select are
+       staged to those figures.
+     - planned: first placement run (SS, scan flops, OCV and uncertainty), then sign-off's
+       ``slack`` check
+   * - R7
+     - ``AXC_START`` and the lane enables were missing from the crossing list, so timing treated
+       ``cfg_clk`` to ``rx_clk`` as synchronous, with edges about 2 ps apart, and every bit failed
+       setup. Sign-off's ``constrained`` check fails such an unbounded crossing.
+     - serious
+     - These settings are crossings, each with ``set_max_delay -ignore_clock_latency`` and a false
+       hold path. ``AXC_START`` may change only while its lane is disabled and is taken through the
+       synchronized lane enable.
+     - ``lane_settings``, and sign-off's ``constrained`` and ``crossings`` checks
+   * - R8
+     - Supply pins on the M6 straps lie under the block's M7 signal routing, which the abstract
+       marks as obstructed, so the chip's grid cannot reach them.
+     - moderate
+     - The supply pins are on M7 top straps, with signal tracks between them.
+     - planned: floorplan check and sign-off's ``grid`` and ``ir`` checks fed at those pins on the
+       first routed run
+   * - R9
+     - Delaying ``cfg_clk`` at its root to match the core tree spends the whole 80 ps skew window,
+       and a delay made of cells alone drifts about 30 ps against the core trunk's wire at FF.
+     - serious
+     - ``core_clk`` and ``cfg_clk`` enter side by side at the south edge centre, and the ``cfg_clk``
+       tree repeats the core trunk's buffers and metal up to its taps. Every ``core_clk`` and
+       ``cfg_clk`` sink lies in one 80 ps window at SS and FF.
+     - planned: clock-tree report at SS and FF, and sign-off's ``clocks`` check, on the first routed
+       run
+   * - R10
+     - Sign-off holds each port register within 47 ps (5% of 941 ps) of its clock's mean arrival,
+       but the port registers sit at the edges of the tree (west end, pass-through corridor,
+       south-east corner).
+     - moderate
+     - The ``tu_``, ``dl_``, ``m_axis``, ``s_axil`` and lane registers are clocked within 40 ps of
+       their clock's mean arrival at SS and FF.
+     - planned: clock-tree report and sign-off's ``clocks`` check on the first routed run
+   * - R11
+     - At 400 x 270 um and 53% utilization about 8,700 um2 is left for cells, while the named
+       registers alone (20,000 to 26,000 flops) take 7,200 to 9,500 um2.
+     - moderate
+     - About 13,000 um2 of cells and a core of about 420 x 280 um. The first synthesis sets the exact
+       size.
+     - planned: first synthesis and placement runs, and the floorplan check on placed utilization
+   * - R12
+     - A carrier that relocks, is enabled, leaves reset or has its offset changed in mid-symbol
+       passes the completion test with part of its window one ring turn old or never written.
+     - serious
+     - Each carrier records a join index and is tracked only for symbols that start at or after it.
+       A ring word with a stale epoch tag drops the carrier-symbol, which is counted.
+     - ``join`` (carrier enabled, lane relocked and offset written in mid-symbol, no stale sample in
+       any packet), ``reset_rx`` and the scheduler unit bench
+   * - R13
+     - With ready flops on synchronous reset, a register reset asserted 300 ps after a ``cfg_clk``
+       edge leaves ``s_axil_awready`` high at the next edge. The write is lost and
+       ``s_axil_bvalid`` never rises.
+     - serious
+     - Every ``s_axil_*ready`` and ``m_axis_tvalid`` is gated by the reset synchronizer's
+       asynchronous output, so it falls at once with the reset input and rises four edges after
+       release.
+     - ``reset_cfg`` and ``reset_core`` (reset in mid-transfer, access in the first cycle after
+       release), and the cfg unit bench
+   * - R14
+     - A clock gate closed by idle control holds its registers' old state, or X, through a reset.
+     - serious
+     - The clock-gate wrapper ORs the domain's synchronous reset into the enable, so gated registers
+       see clock edges during reset.
+     - ``reset_core``. Planned: four-state reset simulation and sign-off's ``gatesim`` check (start
+       from all ones) on the first synthesized netlist
+   * - R15
+     - Synchronous reset on the pass-through registers forces zero words onto ``dl_out`` for as
+       long as a core reset lasts, while the downlink converter keeps running.
+     - moderate
+     - The pass-through registers have no reset, and ``dl_out`` is ``dl_in`` delayed by exactly two
+       ``core_clk`` cycles at all times.
+     - ``reset_core`` (``dl_out`` checked against ``dl_in`` two cycles earlier through the reset)
+   * - R16
+     - A core reset in mid-packet drops ``m_axis_tvalid`` without ``tlast``, and the MAC joins the
+       next packet to the open one.
+     - moderate
+     - None in the block, because AXI4-Stream needs ``tvalid`` low in reset. The MAC's receiver
+       must share ``core_rst_n`` (specification, Clocks and resets). Clearing ``CARRIER_ENABLE``,
+       or a register reset, stops the output at a packet boundary.
+     - ``reset_core`` (first packet after release whole and correct) and ``reset_cfg`` (packet in
+       flight finishes)
+
+Second review of the plan
+-------------------------
+
+The plan was read a second time against the requirements, in the same way, and six more cases were
+found. They were worked on paper and nothing was run. The specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - S1
+     - The frame number wraps from 1023 to 0, but 1,024 x 1,228,800 is not a power of two. An air
+       index kept in plain binary jumps at that wrap, and carriers on either side of it are compared
+       wrongly every 10.24 s.
+     - serious
+     - The air index is kept modulo ``M`` = 1,258,291,200 and compared by its difference modulo
+       ``M``, taken in ``[-M/2, M/2)``. Ring addresses and epoch tags come from that index.
+     - ``alignment`` (late lanes wrap from 1023 to 0 inside the run), and the lane and scheduler unit
+       benches
+     - fix specified, not yet run
+   * - S2
+     - The lane loaded its frame count from ``tu_frame_number`` at its own position wrap. After a
+       relock that missed the wrap the count stays one frame old, and at +20 ppm the lane's wrap and
+       the frame pulse can fall either side of each other, so the load races the timing unit.
+     - serious
+     - At its first entry after lock the lane takes the timing unit's previous, current or next frame,
+       whichever puts the sample nearest the timing unit's position, and steps it at each wrap of its
+       own position.
+     - ``reset_rx``, ``join`` and the lane unit bench
+     - fix specified, not yet run
+   * - S3
+     - A lane whose clock or data stops never advances its written index, so no symbol completes and
+       the other three lanes stop too.
+     - serious
+     - A carrier that lags the leading active carrier by more than ``LAG_LIMIT`` samples (default
+       400) is untracked and counted in ``LAG_COUNT``. It rejoins with a new join index once the lag
+       is within the limit.
+     - ``stopped_lane``
+     - fix specified, not yet run
+   * - S4
+     - The PHY launches lane data on the clock that it drives into the block, so data can change
+       150 ps after the ``rx_clk`` edge at the port, while the capturing flops see that edge only
+       after the tree's insertion delay. A hold check from the mean clock arrival does not see this.
+     - serious
+     - The lane constraints add a second hold check, against the ``rx_clk`` edge at the port with the
+       tree propagated.
+     - planned: sign-off's ``slack`` check in ``func`` at FF on the first routed run, once the tree
+       is built
+     - fix in constraints, not yet run
+   * - S5
+     - Subtracting each lane's link delay from its frame position misaligns the carriers, because a
+       longer fibre delays the hyperframe marker and the samples together and leaves the position
+       unchanged.
+     - serious
+     - ``LANE_OFFSET`` is the lane's frame position minus the air time of the same sample. It
+       describes how the radio frames its data and is separate from the arrival delay. The
+       specification (Air index and link offset) works an example.
+     - ``alignment`` (arrival delays, offsets 0) and ``offsets`` (offsets, no delays)
+     - fix specified, not yet run
+   * - S6
+     - A reset asserted asynchronously reaches the synchronous-reset registers at any moment. The core
+       reads register settings directly, so a register reset close to a ``core_clk`` edge can leave a
+       running core register metastable.
+     - serious
+     - Assertion is synchronized too. Two plain flops behind the reset synchronizer drive every
+       synchronous reset, clock-gate enable and state machine, and only the port handshakes take the
+       asynchronous edge.
+     - ``reset_cfg``, and sign-off's ``crossings`` check (reset scheme). The metastability itself
+       cannot be shown in RTL simulation.
+     - fix specified, not yet run

@@ -1,0 +1,356 @@
+Nesosilicate-IWF specification
+==============================
+
+Nesosilicate-IWF (block ``iwf``) is the uplink CPRI-to-eCPRI interworking converter of the fronthaul
+gateway. Four CPRI option 10 lanes each carry four 100 MHz NR antenna-carriers. The block aligns all
+sixteen carriers to one air-interface time in per-carrier ring buffers, takes each complete symbol
+through one shared four-path 1,024-point FFT, compresses the 792 used subcarriers to O-RAN block
+floating point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is
+built flat in ASAP7 at 1.0625 GHz (941 ps) on ``core_clk`` at SS, 0.63 V, 100 C.
+
+Ports and registers, with what is seen at them, are in the interface specification. This document
+gives the function, the numbers that verification needs, and the floorplan and clocking. The plan
+review and the cases found since are kept in the design review table.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sizes
+-----
+
+The sizing parameter is ``NUM_CARRIERS`` (16 planned, 12 to 18 accepted). Lane ``L`` owns carriers
+``4L`` to ``4L+3`` at 16 carriers. Every carrier adds one ring SRAM, one write assembler and 256 FFT
+cycles per symbol.
+
+=========================== ========================= ==========================================
+item                        value                     derivation
+=========================== ========================= ==========================================
+sample rate                 122.88 Msps               100 MHz NR carrier, 1,024-point FFT
+core cycles per sample      8.6466                    1,062.5 / 122.88
+samples per 10 ms frame     1,228,800                 150 hyperframes x 256 basic frames x 32
+normal symbol               1,096 samples             1,024 + 72 cyclic prefix
+long symbol                 1,160 samples             1,024 + 136, first of each half subframe
+half subframe               61,440 samples            1,160 + 55 x 1,096, 56 symbols
+symbol time, normal         9,477 core cycles         1,096 x 8.6466
+FFT input per carrier       256 cycles                1,024 samples, 4 a cycle
+FFT input per symbol        4,096 cycles              16 carriers x 256
+used subcarriers            792 (66 PRBs)             bins 628 to 1023, then 0 to 395
+ring                        2,048 samples (16.7 us)   256 words of 8 samples
+=========================== ========================= ==========================================
+
+Clocks and resets
+-----------------
+
+================ ============ ========== ========================================================
+clock            period       source     sinks
+================ ============ ========== ========================================================
+``core_clk``     941 ps       PLL        everything but the lanes' front ends and the registers
+``cfg_clk``      1,882 ps     same PLL   AXI4-Lite slave and register file, edge-aligned 2:1
+``rx_clk0..3``   2,712 ps     lane CDR   each lane's front end and the write side of its buffer
+================ ============ ========== ========================================================
+
+The lane clocks are 368.64 MHz (2,712.67 ps) and are timed at 2,712 ps.
+``cfg_clk`` is synchronous to ``core_clk``. The core reads the register file directly and the register
+file reads core status directly; these paths are timed with no exception. The ``rx_clk`` domains are
+asynchronous to each other and to the core.
+
+Every domain has its own active-low reset (``core_rst_n``, ``cfg_rst_n``, ``rx_rst_n0..3``). Each
+reset input enters a reset synchronizer in its own domain, which asserts asynchronously and releases
+after two edges. Its output gates the port handshakes of that domain (``s_axil_*ready``,
+``m_axis_tvalid``) at once. A second, plainly clocked two-flop stage behind it gives the synchronous
+reset that every other register, clock-gate enable and state machine of the domain uses, so that a
+reset asserted close to a clock edge reaches the registers only on a clean edge. The core keeps its
+own synchronized copy of each ``rx_rst_n``.
+
+In scan shift mode (``test_mode`` = 1) the reset synchronizers pass the reset input straight through,
+and clock gates are enabled through their test pin by ``scan_en``.
+
+What a reset of one domain alone does:
+
+* ``rx_rst_nL`` drops lane ``L``'s lock, flushes its elastic buffer from both sides and clears its
+  carriers' tracking. The carriers rejoin at the first symbol that starts after the lane has locked
+  again and chosen its frame number.
+* ``core_rst_n`` flushes every elastic buffer's read side, and the write sides and lane front ends
+  follow through their own copies of the core reset, so every lane locks again after the release. It clears the scheduler, the FFT valid flags, the output and every
+  counter. The timing unit's frame and position are kept, so the carriers rejoin within a symbol of
+  the release instead of waiting up to 10 ms for the next frame pulse. ``m_axis_tvalid`` falls at once, so a packet in flight is cut. The MAC's receiver must share
+  ``core_rst_n``. ``dl_out`` keeps its two-cycle delay of ``dl_in`` through the reset.
+* ``cfg_rst_n`` returns every register to its default, and clears the timing unit (its registers
+  take the register reset through their own synchronizer on ``core_clk``). With the defaults every carrier is disabled,
+  so the core finishes the packet in flight and stops at the packet boundary.
+
+CPRI lane format
+----------------
+
+Each lane arrives from its SerDes macro already 64B/66B-decoded, as ``laneL_data[63:0]``,
+``laneL_header[1:0]`` and ``laneL_valid`` on ``rx_clkL``. Only words with ``valid`` high count. At
+option 10 one basic frame (260.42 ns) is 96 lane words, so the lane delivers exactly one word a cycle
+at 368.64 MHz.
+
+================= ============================================================================
+word of the frame content
+================= ============================================================================
+0                 control block: header ``2'b10``, ``data[63:56]`` block type, ``[55:48]`` HFN,
+                  ``[47:40]`` basic frame number, ``[39:0]`` zero
+1 to 5            rest of the control word, header ``2'b01``, not interpreted
+6 to 95           IQ data, header ``2'b01``, holding the four AxC containers
+================= ============================================================================
+
+The block type is ``8'h78`` in basic frame 0 of a hyperframe (the hyperframe marker) and ``8'h1e`` in
+every other basic frame. The HFN counts 0 to 149 and wraps at the 10 ms radio frame. The basic frame
+number counts 0 to 255 within the hyperframe.
+
+Lock. A lane that is not locked takes the first control block as word 0 of the basic frame that it
+names, and is then locked. A locked lane expects a control block at every word 0 whose HFN and basic
+frame number follow the previous ones, and header ``2'b01`` everywhere else. Any other word drops the
+lock at once, and the lane locks again on the next control block.
+
+AxC containers. Container ``k`` (0 to 3) holds carrier ``4L+k`` and fills the 15 words from
+``start + 15k``, where ``start`` is the lane's ``AXC_START`` setting (default 6, at most 36). The 15
+words, first word in the most significant bits, form a 960-bit vector ``C``. Sample ``j`` (0 to 31)
+is ``C[959-30j -: 30]``, which is ``{I[14:0], Q[14:0]}``, two's complement. Container words yield two
+or three complete samples each.
+
+Frame position. Sample ``j`` of basic frame ``B`` of hyperframe ``H`` has the lane position
+``P = (256 H + B) x 32 + j``, from 0 to 1,228,799.
+
+Elastic buffer
+--------------
+
+The lane front end sends one entry for each container word that completes at least one sample, at
+most one entry a ``rx_clk`` cycle. An entry holds up to three samples, their count, the container
+number and the position of its first sample, and marks the first entry after a lock. The buffer has 8
+entries, Gray-coded pointers and two-flop synchronizers. A write into a full buffer is dropped and
+counted as a slip. The core side reads one entry at a time and unpacks one sample a cycle.
+
+Air index and link offset
+-------------------------
+
+Every sample gets an air index, the sample count since the start of frame 0, modulo
+``M = 1,024 x 1,228,800 = 1,258,291,200``. Two indices are compared by their difference modulo ``M``,
+taken in ``[-M/2, M/2)``. The index wraps with the 10-bit frame number, so frame 1023 is followed by
+frame 0 without a step.
+
+The lane's ``LANE_OFFSET`` setting is the lane's frame position minus the air-interface time of the
+same sample, in samples (signed, 21 bits). It describes how the radio frames its data. It is not the
+fibre's arrival delay: a longer fibre delays the hyperframe marker and the samples together, and
+leaves the position unchanged. Example: two radios sample the air at the same instant, position
+1,000 in their frames. Lane 1's fibre is 307 samples longer. Both lanes report position 1,000, and with
+``LANE_OFFSET`` 0 on both the two samples get the same air index. A radio that frames its data 40
+samples late reports position 1,040 for that instant and needs ``LANE_OFFSET`` 40.
+
+Frame number. The timing unit gives each frame's start as a one-cycle ``tu_frame_pulse`` with the
+number of the starting frame on ``tu_frame_number``. The core counts the timing unit's position in
+samples since the last pulse, with an exact 6,144/53,125 phase accumulator, and steps to the next
+frame by itself at 1,228,800 if a pulse is missing. Before the first pulse after a register reset the
+timing unit is not valid, and no lane can choose its frame. This also means that no symbol before the
+first pulse is ever sent.
+
+At its first entry after lock, once the timing unit is valid, a lane chooses its frame number ``F``
+from the timing unit's frame ``T`` and position ``t``: with ``d = (P - LANE_OFFSET) - t``, ``F = T - 1``
+when ``d >= 614,400``, ``F = T + 1`` when ``d < -614,400``, and ``F = T`` otherwise (all modulo 1,024).
+After that, ``F`` steps by one each time the lane's position wraps. The air index of a sample is then
+``F x 1,228,800 + P - LANE_OFFSET``, modulo ``M``. A write to ``LANE_OFFSET`` makes the lane choose
+its frame again at its next entry, and its carriers rejoin.
+
+Ring buffers
+------------
+
+Each carrier has one 256 x 256 single-port SRAM. Word ``w`` of the air index (samples ``8w`` to
+``8w+7``) is stored at address ``w mod 256``. Sample ``8w+i`` sits in bits ``[30i+29 : 30i]``, and bits
+``[255:240]`` hold the epoch tag ``(w >> 8) mod 65,536``. A word is written when its last sample
+arrives, or when a sample of a later word arrives first. A word that has missing samples is written as
+it stands, and samples before a carrier's join index are never read. Reads have priority and use at
+most one cycle in two, so a finished word is written within two cycles.
+
+A carrier's written index is the air index one past the last sample of its last written word.
+
+Carriers, join index and tracking
+---------------------------------
+
+A carrier is active when its lane is enabled and locked, has chosen its frame number, and the carrier
+is enabled in ``CARRIER_ENABLE``. When a carrier becomes active, or its lane's offset is written, it
+records a join index, the air index of its first sample written after the event. A carrier is tracked
+for a symbol only if the symbol starts at or after its join index. A carrier that stops being active
+is untracked at once.
+
+A carrier whose written index lags the leading active carrier's by more than ``LAG_LIMIT`` samples
+(default 400) is untracked, counted in ``LAG_COUNT``, and rejoins with a new join index when the lag
+falls to the limit again. This keeps a lane whose clock or data has stopped from halting the others.
+
+Symbol scheduler
+----------------
+
+The scheduler walks the symbol grid of the air index: symbol ``l`` (0 to 55) of half subframe ``h``
+(0 to 19) of frame ``F`` starts at ``F x 1,228,800 + 61,440 h`` plus 0 for ``l = 0`` and
+``1,160 + 1,096 (l - 1)`` otherwise. The packet carries ``frameId = F mod 256``, ``subframeId = h / 2``,
+``slotId = 4 (h mod 2) + l / 14`` and ``symbolId = l mod 14``.
+
+The scheduler starts at the first symbol that begins at or after the join index of the first carrier to
+join. A symbol is complete (its aligned end) when every carrier tracked for it has a written index at
+or past the symbol's end. The scheduler then issues the tracked carriers in carrier order, 256 FFT
+cycles each, back to back, and moves to the next symbol. A symbol with no tracked carrier is passed
+over at once.
+
+When a carrier's turn comes, its window is checked against the ring's slack. If its written index
+lies more than 1,984 samples past the window's first sample, the window could be overwritten during
+the read, so the carrier-symbol is dropped whole, no packet is sent, and ``DROP_COUNT`` counts it.
+A ring word read with an epoch tag other than the expected one also drops the carrier-symbol.
+
+Ring read and cyclic prefix
+---------------------------
+
+The FFT window of a symbol starting at ``S`` with prefix ``CP`` (72, or 136 for ``l = 0``) is the
+1,024 samples from ``S + CP``, which is always a multiple of 8. Path ``p`` (0 to 3) of the FFT takes
+``x[256p + t/2 + 128 (t mod 2)]`` in cycle ``t`` (0 to 255) of the carrier, so that time bit 0 holds
+index bit 7. The quarter buffer reads words ``w`` and ``w + 16`` of each quarter for every 16 cycles,
+eight ring reads in 16 cycles, into a double buffer of 16 words. Input samples enter the FFT sign-extended
+to 16 bits.
+
+FFT
+---
+
+The FFT is a four-path decimation-in-frequency pipeline, radix-2^5 x 2^5, built from serial-commutator
+half-butterfly processing elements as in the reference paper on the multi-path serial commutator FFT
+(sections III-A and III-B). All arithmetic is defined below on the natural-order array ``x[0..1023]``,
+position bits ``p9..p0``. The pipeline's data order is free, and it must give exactly these values.
+
+Stage ``s`` (1 to 10) pairs positions ``p`` and ``p + 2^b`` with ``b = 10 - s`` (bit ``b`` of ``p`` zero):
+
+* ``u = x[p] + x[p + 2^b]`` and ``v = x[p] - x[p + 2^b]``, exact, to ``x[p]`` and ``x[p + 2^b]``.
+* At odd stages every result is halved: ``(u + 1) >>> 1``, and likewise ``v``. At even stages it is
+  saturated to 16 bits.
+* Then the twiddle of the stage is applied to every element and the result saturated to 16 bits.
+
+Saturation clips to ``[-32,768, 32,767]``. ``>>>`` is an arithmetic shift. After stage ``s`` the array
+holds frequency bits ``k0..k(s-1)`` in positions ``p9..p(10-s)``, ``k_j`` at ``p(9-j)``.
+
+Twiddles. Let ``K`` be the value of the frequency bits produced so far in the current block of five
+stages, read with the first-produced bit least significant, and ``n`` the position bit that the next
+stage will pair, ``p(b-1)``.
+
+====================== ======================================== ==================================
+after stage            twiddle                                  rotator
+====================== ======================================== ==================================
+1, 2, 3, 4             ``W_(2^(t+1))^(n K)``, ``t = s``         trivial, W8, W16, W32 constant
+5                      ``W_1024^((p mod 32) x K5)``             general complex rotator
+6, 7, 8, 9             ``W_(2^(t+1))^(n K)``, ``t = s - 5``     trivial, W8, W16, W32 constant
+10                     none
+====================== ======================================== ==================================
+
+Here ``K5`` is the 5-bit value of ``k0..k4`` (``k0`` least significant) and ``p mod 32`` is taken after
+stage 5, when positions ``p4..p0`` still hold ``n4..n0``. In the second block ``K`` is built from
+``k5`` upward.
+
+Rotation by ``W_L^m = exp(-j 2 pi m / L)`` uses ``C = round(R cos(2 pi m / L))`` and
+``S = round(R sin(2 pi m / L))``, rounded half away from zero, with ``R = 512`` for constant rotators
+(after stages 1 to 4 and 6 to 9) and ``R = 16,384`` for the general rotator (after stage 5). The result
+is ``re' = (re C + im S + R/2) >>> log2 R`` and ``im' = (im C - re S + R/2) >>> log2 R``, then saturated.
+With ``m = 0`` the element passes unchanged. ``W_4`` rotations (``C`` and ``S`` in 0 and ``+-512``) are
+exact.
+
+The output ``X[k]`` is the array value at the position whose bits hold ``k``: ``X[k] = x[bitrev10(k)]``
+after stage 10. Over the five halving stages the transform is scaled by 1/32.
+
+Output reorder
+--------------
+
+Two 256 x 128 SRAMs hold one carrier-symbol each, four 32-bit bins a word (``{I[15:0], Q[15:0]}``),
+word ``m`` holding bins ``4m`` to ``4m+3`` with bin ``4m`` in the least significant bits. The FFT
+writes one bank while the compressor reads the other. The pipeline, its shuffle memories, the ring
+read and the reorder writes advance together on one common enable, which falls while the bank that
+is to be written next still holds unread bins. The stall reaches the scheduler, and the ring's slack
+takes it.
+
+Block floating point
+--------------------
+
+The compressor reads the 792 used bins in subcarrier order (bins 628 to 1023, then 0 to 395), twelve
+to a PRB, 66 PRBs. For each PRB the exponent ``e`` is the least value in 0 to 7 for which every I and Q
+value ``v`` of the PRB gives ``v >>> e`` in ``[-256, 255]``. Each mantissa is ``v >>> e`` in 9 bits.
+A PRB is 28 bytes: one byte ``{4'b0000, e[3:0]}``, then the 12 resource elements as I then Q, 216
+bits packed most significant bit first.
+
+eCPRI packet
+------------
+
+One packet is sent per carrier and symbol, 1,880 bytes in 118 beats of ``m_axis_tdata``. Byte 0 of
+the packet is ``tdata[7:0]`` of the first beat. The last beat has ``tkeep = 16'h00ff``, every other
+``16'hffff``.
+
+========= ===== ====================================================================
+offset    bytes field
+========= ===== ====================================================================
+0         6     destination MAC, ``MAC_DST``, most significant byte first
+6         6     source MAC, ``MAC_SRC``
+12        2     EtherType ``16'haefe``
+14        1     eCPRI revision 1, no concatenation: ``8'h10``
+15        1     message type 0, IQ data
+16        2     payload size 1,862 (``16'h0746``), bytes after the common header
+18        2     ``ecpriPcid``, the carrier's ``EAXC_ID``
+20        1     ``ecpriSeqid`` sequence number, per carrier, +1 each packet sent, wraps at 256
+21        1     ``8'h80``: E bit set, subsequence 0
+22        1     ``8'h10``: uplink, payload version 1, filter index 0
+23        1     ``frameId``
+24        1     ``{subframeId[3:0], slotId[5:2]}``
+25        1     ``{slotId[1:0], symbolId[5:0]}``
+26        2     ``{sectionId[11:0] = 0, rb = 0, symInc = 0, startPrbu[9:8] = 0}`` as 16 bits
+28        1     ``startPrbu[7:0]`` = 0
+29        1     ``numPrbu`` = 66
+30        1     ``udCompHdr``: ``{udIqWidth = 4'd9, udCompMeth = 4'd1}``
+31        1     reserved, zero
+32        1,848 66 compressed PRBs
+========= ===== ====================================================================
+
+The sequence number restarts at 0 after a core reset. A dropped carrier-symbol sends nothing and
+leaves the sequence number alone.
+
+Pass-through
+------------
+
+``dl_out`` is ``dl_in`` delayed by exactly two ``core_clk`` cycles, at all times. Its registers have
+no reset, so a core reset does not disturb the downlink.
+
+Timeline and budgets
+--------------------
+
+============================================== ==================
+item                                           core cycles
+============================================== ==================
+aligned end to first FFT input                 at most 24
+FFT input, 16 carriers                         4,096
+last FFT input to last bin written             about 320
+reorder read, compress and packet tail         about 220
+aligned end to last packet beat, 16 carriers   about 4,660, limit 5,200
+============================================== ==================
+
+The aligned end is taken, at the ports, as the cycle in which the last lane delivers the last sample
+of the symbol for its carriers. The FFT input time of a symbol is taken at the output as the interval
+between the first and the last packet's final beat plus 256 cycles, which holds while ``tready`` is
+high, because packets leave in the order and spacing of their FFT input.
+
+The ring holds 2,048 samples. At the aligned end the earliest carrier has written at most 1,024 + 307
+samples past its window's first sample (2.5 us of skew). The last carrier's turn comes 3,864 cycles
+(447 samples) later, at 1,778 samples. The drop limit of 1,984 samples keeps 64 samples of margin
+for the read pipeline and leaves 206 samples, about 1,780 cycles, for output stalls within a symbol
+before a carrier-symbol is dropped.
+
+Test stimulus
+-------------
+
+The bench and the reference model use one sample function. For carrier ``c`` (0 to 15) and air index
+``i`` (0 to ``M - 1``), with 32-bit unsigned arithmetic:
+
+.. code-block:: text
+
+   h = (i * 0x9E3779B1 + (c + 1) * 0x85EBCA77) mod 2^32
+   h = h xor (h >> 15)
+   h = (h * 0x2C1B3C6D) mod 2^32
+   h = h xor (h >> 12)
+   I = signed15(h[14:0]) >>> (c mod 4)
+   Q = signed15(h[29:15]) >>> (c mod 4)
+
+Radio ``L`` samples the air at index ``i`` and frames it at position ``P = (i + LANE_OFFSET_L) mod
+1,228,800``, in hyperframe and basic frame as above. Its stream reaches the block after the lane's
+arrival delay, which the bench sets per lane.
