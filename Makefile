@@ -1,0 +1,33 @@
+# Nesosilicate-IWF build
+#   make ci        what CI runs on every landing
+#   make signoff   every level from a clean checkout to GDS, then the sign-off command and own checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON ?= python3
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all ci cases check-cases model-test bench-signoff sim unit signoff clean
+
+all: ci
+
+include tools/tools.mk
+-include mk/flow.mk
+
+# reference model and its generated cases
+cases:
+	$(PYTHON) -m model.gen_cases
+
+check-cases: cases
+	git diff --exit-code -- tests/cases
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests/model -p 'test_*.py'
+
+# sign-off command on the sources alone
+bench-signoff:
+	signoff run signoff/iwf.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+clean:
+	rm -rf $(BUILD)/*

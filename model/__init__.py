@@ -1,0 +1,1 @@
+"""Bit-exact reference model of the uplink CPRI-to-eCPRI interworking converter."""
