@@ -78,8 +78,9 @@ offset  name             access default    fields
 0x034   ``AXC_START1``   RW     6          lane 1
 0x038   ``AXC_START2``   RW     6          lane 2
 0x03c   ``AXC_START3``   RW     6          lane 3
-0x040   ``MAC_DST_HI``   RW     0x0200     bits 15:0, destination MAC bytes 0 and 1
-0x044   ``MAC_DST_LO``   RW     0x00000001 destination MAC bytes 2 to 5
+0x040   ``MAC_DST_HI``   RW     0x0200     bits 15:8 destination MAC byte 0 (sent first),
+                                           bits 7:0 byte 1
+0x044   ``MAC_DST_LO``   RW     0x00000001 destination MAC bytes 2 (bits 31:24) to 5 (bits 7:0)
 0x048   ``MAC_SRC_HI``   RW     0x0200     bits 15:0, source MAC bytes 0 and 1
 0x04c   ``MAC_SRC_LO``   RW     0x00000002 source MAC bytes 2 to 5
 0x080   ``EAXC_ID0..15`` RW     c          bits 15:0, eAxC ID of carrier ``c`` at 0x080 + 4c

@@ -133,7 +133,8 @@ taken in ``[-M/2, M/2)``. The index wraps with the 10-bit frame number, so frame
 frame 0 without a step.
 
 The lane's ``LANE_OFFSET`` setting is the lane's frame position minus the air-interface time of the
-same sample, in samples (signed, 21 bits). It describes how the radio frames its data. It is not the
+same sample, in samples (signed, 21 bits, from -614,400 to 614,399; larger values would need a
+frame choice of more than one frame either way and are not supported). It describes how the radio frames its data. It is not the
 fibre's arrival delay: a longer fibre delays the hyperframe marker and the samples together, and
 leaves the position unchanged. Example: two radios sample the air at the same instant, position
 1,000 in their frames. Lane 1's fibre is 307 samples longer. Both lanes report position 1,000, and with
@@ -150,7 +151,8 @@ first pulse is ever sent.
 At its first entry after lock, once the timing unit is valid, a lane chooses its frame number ``F``
 from the timing unit's frame ``T`` and position ``t``: with ``d = (P - LANE_OFFSET) - t``, ``F = T - 1``
 when ``d >= 614,400``, ``F = T + 1`` when ``d < -614,400``, and ``F = T`` otherwise (all modulo 1,024).
-After that, ``F`` steps by one each time the lane's position wraps. The air index of a sample is then
+After that, ``F`` steps by one each time the lane's position wraps, which is seen as an entry whose
+position lies more than half a frame below the previous entry's. The air index of a sample is then
 ``F x 1,228,800 + P - LANE_OFFSET``, modulo ``M``. A write to ``LANE_OFFSET`` makes the lane choose
 its frame again at its next entry, and its carriers rejoin.
 
@@ -221,7 +223,8 @@ Stage ``s`` (1 to 10) pairs positions ``p`` and ``p + 2^b`` with ``b = 10 - s`` 
 * ``u = x[p] + x[p + 2^b]`` and ``v = x[p] - x[p + 2^b]``, exact, to ``x[p]`` and ``x[p + 2^b]``.
 * At odd stages every result is halved: ``(u + 1) >>> 1``, and likewise ``v``. At even stages it is
   saturated to 16 bits.
-* Then the twiddle of the stage is applied to every element and the result saturated to 16 bits.
+* Then the twiddle of the stage is applied to every element, and every element is saturated to 16
+  bits, also where the twiddle is 1 (a halved difference of 65,535 gives 32,768 and clips).
 
 Saturation clips to ``[-32,768, 32,767]``. ``>>>`` is an arithmetic shift. After stage ``s`` the array
 holds frequency bits ``k0..k(s-1)`` in positions ``p9..p(10-s)``, ``k_j`` at ``p(9-j)``.
@@ -303,6 +306,8 @@ offset    bytes field
 32        1,848 66 compressed PRBs
 ========= ===== ====================================================================
 
+Every field of more than one byte is sent most significant byte first. The frame is longer than a
+standard Ethernet frame, so the MAC must accept frames of at least 1,884 bytes with the FCS it adds.
 The sequence number restarts at 0 after a core reset. A dropped carrier-symbol sends nothing and
 leaves the sequence number alone.
 
