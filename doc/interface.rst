@@ -92,8 +92,10 @@ offset  name             access default    fields
 ======= ================ ====== ========== ======================================================
 
 Counters are 16 bits, wrap, and are cleared by ``core_rst_n``. An ``IRQ_STATUS`` bit is set when its
-counter steps to a new value other than zero, so the clearing by a core reset raises nothing, and it
-stays set until written with 1. ``irq`` is high while any bit of
+counter changes, and stays set until written with 1. A change to zero from a value below 0xfff0 can
+only be the clearing by a core reset and sets nothing (at most eight events reach a counter between
+two register clock edges, so a wrap always comes from 0xfff8 or above). The last beat of a packet
+carries zero in its unused bytes 8 to 15. ``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
 ``AXC_START`` is read by the lane's receive domain. It must be written only while the lane is disabled
