@@ -12,8 +12,8 @@ THREADS ?= 8
 
 all: ci
 
-include tools/tools.mk
--include mk/flow.mk
+include mk/flow.mk
+include mk/checks.mk
 
 # reference model and its generated cases
 cases:
