@@ -31,3 +31,7 @@ bench-signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# small layout picture for the README, from the flow's full-size one
+doc/images/placed.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 720x -colors 64 -strip $@

@@ -110,8 +110,8 @@ case                                             outcome
 ================================================ ==============================================
 AXI4-Lite write and read of one register in      the write is taken first, and the read returns
 the same cycle                                   the new value
-write address and data in different cycles       the slave holds ``awready`` or ``wready`` until
-                                                 both have arrived, then responds
+write address and data in different cycles       each is taken when it comes, in either order,
+                                                 and the response follows once both are in
 ``IRQ_STATUS`` written with 1 in the cycle a     the bit stays set, since the new event wins
 new event of that bit arrives
 ring read and ring write of one carrier in one   the read wins, and the write goes in the next
@@ -126,8 +126,9 @@ lane loses lock                                  its carriers are untracked at o
 lane ``L`` reset alone                           as lock loss, and its buffer is emptied
 core reset                                       ``m_axis_tvalid`` falls at once, the packet in
                                                  flight is cut, all carriers rejoin after release
-register reset                                   every carrier is disabled, the packet in flight
-                                                 finishes, the core then sends nothing
+register reset                                   every carrier is disabled; the symbol already
+                                                 complete is sent whole for the carriers it
+                                                 tracked, then nothing, and no packet is cut
 access in the first cycle after a reset ends     held by its ready, which rises four clock
                                                  edges after the reset input, then accepted
 ================================================ ==============================================

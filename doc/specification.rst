@@ -78,7 +78,8 @@ What a reset of one domain alone does:
   ``core_rst_n``. ``dl_out`` keeps its two-cycle delay of ``dl_in`` through the reset.
 * ``cfg_rst_n`` returns every register to its default, and clears the timing unit (its registers
   take the register reset through their own synchronizer on ``core_clk``). With the defaults every carrier is disabled,
-  so the core finishes the packet in flight and stops at the packet boundary.
+  so the core sends the symbol that is already complete, for the carriers that it tracked, and
+  then stops at that symbol's end. No packet is cut.
 
 CPRI lane format
 ----------------

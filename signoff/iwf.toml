@@ -2,10 +2,12 @@ include = "signoff/iwf.limits.toml"
 design = "design.json"
 patience = 3
 
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth/iwf.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +39,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes*.buffer.write_gray", "lanes*.buffer.read_gray"]
+reason = "Gray-coded pointers of the elastic buffers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes*.buffer.write_flush", "lanes*.buffer.write_ack", "lanes*.buffer.slip_toggle", "lanes*.buffer.read_flush", "lanes*.buffer.read_ack"]
+reason = "flush handshake between the two sides of each buffer, and the slip toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lanes*.buffer.store"]
+gated_by = ["lanes*.buffer.write_pointer_sync"]
+reason = "buffer words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.lane_enable"]
+reason = "lane enable into each lane's receive clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.axc_start"]
+gated_by = ["lanes*.enable_sync"]
+reason = "container start changes only while the lane is disabled and is taken under the synchronized enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lanes*.receiver.locked"]
+reason = "lane lock status into the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset inputs reach only the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset input straight through and the tester holds it"
