@@ -271,7 +271,9 @@ module symbol_scheduler
 
   always_ff @(posedge clk) begin
     join_sample_carrier <= sweep_index;
-    join_sample_index <= rejoin_pending[sweep_index] ? rejoin_index[sweep_index] : join_copy[sweep_index];
+    // Sample the live join index: the registered copy is one cycle old in the cycle that the index
+    // changes, and a stale sample would then clear the carrier's dirty flag.
+    join_sample_index <= rejoin_pending[sweep_index] ? rejoin_index[sweep_index] : join_index[sweep_index];
     join_result_carrier <= join_sample_carrier;
     join_result_reached <= in_interval(join_sample_index, join_low, join_high, join_wrapped);
     if (!rst_n) begin
@@ -293,6 +295,10 @@ module symbol_scheduler
   logic [INDEX_BITS-1:0]         lead_index;
 
   logic                          lag_sample_valid;
+  logic                          lag_sample_live;
+  logic                          lag_difference_live;
+  logic                          lag_range_live;
+  logic                          lag_offset_live;
   logic [CARRIER_BITS-1:0]       lag_sample_carrier;
   logic [INDEX_BITS-1:0]         lag_sample_index;
   logic                          lag_difference_valid;
@@ -347,6 +353,12 @@ module symbol_scheduler
   always_ff @(posedge clk) begin
     lag_sample_carrier <= sweep_index;
     lag_sample_index <= written_index[sweep_index];
+
+    // A written index sampled before the carrier was active, or as its join moved, is not judged.
+    lag_sample_live <= active_reg[sweep_index] && !join_changed[sweep_index];
+    lag_difference_live <= lag_sample_live;
+    lag_range_live <= lag_difference_live;
+    lag_offset_live <= lag_range_live;
     lag_difference_carrier <= lag_sample_carrier;
     lag_difference_index <= lag_sample_index;
     lag_difference <= $signed({1'b0, lag_sample_index}) - $signed({1'b0, lead_index});
@@ -383,7 +395,8 @@ module symbol_scheduler
   logic                          best_take;
   logic                          sweep_last;
 
-  assign best_take = lag_offset_valid && active_reg[lag_offset_carrier] && (!best_valid || lag_offset > best_offset);
+  assign best_take = lag_offset_valid && lag_offset_live && active_reg[lag_offset_carrier]
+                     && (!best_valid || lag_offset > best_offset);
   assign sweep_last = lag_offset_valid && lag_offset_carrier == CARRIER_BITS'(C - 1);
 
   always_ff @(posedge clk) begin
@@ -419,9 +432,9 @@ module symbol_scheduler
   logic lag_enter;
   logic lag_leave;
 
-  assign lag_enter = lead_valid && lag_offset_valid && active_reg[lag_offset_carrier]
+  assign lag_enter = lead_valid && lag_offset_valid && lag_offset_live && active_reg[lag_offset_carrier]
                      && !lagging[lag_offset_carrier] && lag_over;
-  assign lag_leave = lead_valid && lag_offset_valid && active_reg[lag_offset_carrier]
+  assign lag_leave = lead_valid && lag_offset_valid && lag_offset_live && active_reg[lag_offset_carrier]
                      && lagging[lag_offset_carrier] && !lag_over;
 
   always_ff @(posedge clk) begin
