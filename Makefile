@@ -8,12 +8,16 @@ PYTHON ?= python3
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci cases check-cases model-test bench-signoff sim unit signoff clean
+.PHONY: all ci cases check-cases model-test bench-signoff clean
 
 all: ci
 
 include mk/flow.mk
 include mk/checks.mk
+
+# Every landing: the model and its cases, the sign-off command on the sources, and the flow
+# through placement with its checks, equivalence and the early sign-off
+ci: check-cases model-test bench-signoff flow-ci
 
 # reference model and its generated cases
 cases:
