@@ -29,7 +29,8 @@ module axis_out (
 
   assign in_ready = ~skid_valid;
   assign take = in_valid & ~skid_valid;
-  assign send = m_axis_tvalid & m_axis_tready;
+  // The open port gates only what the MAC sees, so the reset's asynchronous edge reaches no register.
+  assign send = main_valid & m_axis_tready;
   assign main_free = ~main_valid | send;
 
   // The port closes with the asynchronous reset, before the synchronous reset reaches the registers.

@@ -85,6 +85,9 @@ module cfg_regs
   logic [31:0] write_bits;
   logic        commit;
 
+  // The open port gates only what the master sees. The handshake logic reads the readies before
+  // the gate, so the asynchronous edge of the reset reaches no register; a transfer that the
+  // closed port hides is cleared by the synchronous reset two edges later.
   assign s_axil_awready = awready & port_open;
   assign s_axil_wready = wready & port_open;
   assign s_axil_bvalid = bvalid & port_open;
@@ -98,16 +101,16 @@ module cfg_regs
       wready <= 1'b1;
       bvalid <= 1'b0;
     end else begin
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && awready) begin
         awready <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && wready) begin
         wready <= 1'b0;
       end
       if (commit) begin
         bvalid <= 1'b1;
       end
-      if (s_axil_bvalid && s_axil_bready) begin
+      if (bvalid && s_axil_bready) begin
         bvalid <= 1'b0;
         awready <= 1'b1;
         wready <= 1'b1;
@@ -116,10 +119,10 @@ module cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (s_axil_awvalid && awready) begin
       write_index <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (s_axil_wvalid && wready) begin
       write_data <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end
@@ -243,15 +246,15 @@ module cfg_regs
       read_load <= 1'b0;
       rvalid <= 1'b0;
     end else begin
-      read_wait <= s_axil_arvalid & s_axil_arready;
+      read_wait <= s_axil_arvalid & arready;
       read_load <= read_wait;
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (s_axil_arvalid && arready) begin
         arready <= 1'b0;
       end
       if (read_load) begin
         rvalid <= 1'b1;
       end
-      if (s_axil_rvalid && s_axil_rready) begin
+      if (rvalid && s_axil_rready) begin
         rvalid <= 1'b0;
         arready <= 1'b1;
       end
@@ -295,7 +298,7 @@ module cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
+    if (s_axil_arvalid && arready) begin
       read_index <= s_axil_araddr[11:2];
     end
     if (read_load) begin
