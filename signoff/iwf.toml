@@ -4,10 +4,14 @@ patience = 3
 
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the flow's build folder; another run is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/iwf.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/iwf.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -83,3 +87,19 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n", "rx_rst_n*"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the reset input straight through and the tester holds it"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access completes with OKAY, unlisted addresses included, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits at word addresses, so the byte address bits are not decoded"
+
+# second bench of the same top, for cases the main bench reaches only in passing
+[[extra_bench]]
+top = "iwf_extra_tb"
+files = ["tb/iwf_extra_tb.sv"]
+plusargs = ["+test=lane_header", "+test=axi_stall", "+test=lag_rejoin", "+test=lag_limit_rejoin"]
