@@ -41,13 +41,14 @@ proc shift_budget {launch budget ports} {
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
-# Lanes, with their reset
+# Lanes
 foreach lane {0 1 2 3} {
-  shift_budget [at_mean_arrival rx_clk$lane] $budget [get_ports "lane${lane}_* rx_rst_n$lane"]
+  shift_budget [at_mean_arrival rx_clk$lane] $budget [get_ports "lane${lane}_*"]
 }
 
-# Core ports
-shift_budget $core $budget [get_ports {m_axis_* dl_in* dl_out* tu_* core_rst_n scan_en test_mode}]
+# Core ports. The lane resets count from core_clk too: each also feeds its copy on the core side,
+# whose tree is the latest, so against their own lane clock its release missed removal there.
+shift_budget $core $budget [get_ports {m_axis_* dl_in* dl_out* tu_* core_rst_n rx_rst_n* scan_en test_mode}]
 
 # Configuration ports
 shift_budget $cfg $budget [get_ports {s_axil_* irq cfg_rst_n}]
@@ -62,4 +63,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set launch [at_mean_arrival rx_clk[expr {$chain - 12}]]
   }
   shift_budget $launch $budget [get_ports "scan_in\[$chain\] scan_out\[$chain\]"]
+}
+
+# Lane crossings
+# The lane clocks keep trees of their own in shift, so the crossings keep the form that they have in
+# the functional mode: a bound of one shift period without clock latency and no hold check. No
+# chain crosses a domain, and while scan enable is high no register takes its functional input.
+foreach lane {0 1 2 3} {
+  foreach {from to} [list rx_clk$lane core_clk core_clk rx_clk$lane cfg_clk rx_clk$lane] {
+    set_max_delay $shift_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }

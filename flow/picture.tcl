@@ -11,6 +11,14 @@ proc draw_placed {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/M4" visible true
+  # routed layouts show their upper wiring and the clock nets, without the filler cells
+  if {[info exists ::env(PICTURE_ROUTED)]} {
+    foreach layer {M5 M6 M7} { gui::set_display_controls "Layers/$layer" visible true }
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

@@ -104,7 +104,9 @@ proc scan_port_net {block port} {
       odb::dbNet_destroy $net
     }
   }
-  set net [odb::dbNet_create $block "scan_port_[string map {\[ _ \] {}} $port]"]
+  # the net takes the port's name, so that netlists join them without an assignment
+  set net [odb::dbNet_create $block $port]
+  if {$net eq "NULL"} { error "scan: a net named $port is left on another port" }
   $bterm connect $net
   return $net
 }

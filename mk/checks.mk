@@ -7,7 +7,7 @@ PYTHON ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # Inputs: the routed layout by default; CHECK_DEF and CHECK_SPEF may name a placed or earlier one
-CHECK_DEF ?= build/flow/results/6_final.def
+CHECK_DEF ?= build/flow/final.def
 CHECK_SPEF ?=
 CHECK_PLACED_DEF ?= build/flow/placed.def
 CHECK_SCAN_NETLIST ?= build/flow/results/asap7/iwf/base/3_place.v

@@ -18,6 +18,8 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_BUIL
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*'
+# Clock tree onwards: the stage settings of flow/route.mk, which reads flow/config.mk
+ORFS_LATE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 STAMPS = $(FLOW_BUILD)/stamps
 FORCE_STAMP:
 
@@ -92,3 +94,109 @@ flow-picture: $(FLOW_BUILD)/placed.png
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(FLOW_BUILD)/picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/picture.log; exit 1)
+
+# Clock tree: SRAM clock pins off the tree, the tree, cfg_clk matched to the core trunk, SRAMs on
+# the register tree, constraints at the built tree and repair at both corners
+.PHONY: cts global-route route eco final handoff signoff route-picture
+CTS_INPUTS = $(STAMPS)/place.sum flow/route.mk flow/clock_prepare.tcl flow/clock_finish.tcl
+$(STAMPS)/cts.sum: | $(FLOW_BUILD)/placed.def
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_LATE) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_cts.def $@
+cts: $(FLOW_BUILD)/cts.def
+
+# Global route with repair on its parasitics; detailed routing starts from it
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sum flow/global_route_prepare.tcl flow/global_route_report.tcl
+$(STAMPS)/global_route.sum: | $(FLOW_BUILD)/cts.def
+$(eval $(call content_stamp,global_route,$(GLOBAL_ROUTE_INPUTS)))
+$(FLOW_BUILD)/global_route.def: $(STAMPS)/global_route.sum
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_LATE) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.def $@
+	@grep -hE 'overflow|^(worst slack|tns)' $(ORFS_LOGS)/5_1_grt.log | tail -8
+global-route: $(FLOW_BUILD)/global_route.def
+
+# Detailed route, antenna repair and filler cells
+ROUTE_INPUTS = $(STAMPS)/global_route.sum
+$(STAMPS)/route.sum: | $(FLOW_BUILD)/global_route.def
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(FLOW_BUILD)/route.done: $(STAMPS)/route.sum
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+route: $(FLOW_BUILD)/route.done
+
+# ECO on the routed database: the last setup and hold misses, routed incrementally
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl
+$(STAMPS)/eco.sum: | $(FLOW_BUILD)/route.done
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
+$(FLOW_BUILD)/eco.done: $(STAMPS)/eco.sum
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	@grep -E '^eco:' $(ORFS_LOGS)/5_4_eco.log
+	touch $@
+eco: $(FLOW_BUILD)/eco.done
+
+# Final database, DEF, netlist, parasitics at both corners and GDS
+FINAL_INPUTS = $(STAMPS)/eco.sum flow/final_prepare.tcl flow/final_report.tcl flow/gds_pins.py
+$(STAMPS)/final.sum: | $(FLOW_BUILD)/eco.done
+$(eval $(call content_stamp,final,$(FINAL_INPUTS)))
+$(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
+	rm -f $(ORFS_RESULTS)/6_final* $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_LOGS)/6_report.log
+	$(ORFS_LATE) do-6_final.sdc do-6_report do-gds
+	$(PYTHON) flow/gds_pins.py $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(ORFS_RESULTS)/6_final_max.spef $(FLOW_BUILD)/final_max.spef
+	cp $(ORFS_RESULTS)/6_final_min.spef $(FLOW_BUILD)/final_min.spef
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.def $@
+final: $(FLOW_BUILD)/final.def
+
+# Hand-off views from the final database: timing models one corner a session, so that the fast view
+# keeps its own clock-to-output, and each mode's constraints against the built tree
+HANDOFF = $(CURDIR)/build/handoff
+handoff: $(FLOW_BUILD)/final.def
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(ORFS_RESULTS)/views_func.sdc
+	for corner in slow fast; do \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
+	  test -s $(ORFS_RESULTS)/iwf_$$corner.lib || { echo "handoff: no timing model at $$corner"; exit 1; }; \
+	  cp $(ORFS_RESULTS)/iwf_$$corner.lib $(HANDOFF)/; \
+	done
+	for mode in func shift; do \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode MODE=$$mode CORNERS=slow > /dev/null; \
+	  test -s $(ORFS_RESULTS)/iwf_$$mode.sdc || { echo "handoff: no constraints for $$mode"; exit 1; }; \
+	  cp $(ORFS_RESULTS)/iwf_$$mode.sdc $(HANDOFF)/; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/iwf.gds
+	cp $(ORFS_RESULTS)/iwf.lef $(HANDOFF)/iwf.lef
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/iwf.v
+	cp $(FLOW_BUILD)/final_max.spef $(HANDOFF)/iwf_max.spef
+	cp $(FLOW_BUILD)/final_min.spef $(HANDOFF)/iwf_min.spef
+	$(PYTHON) flow/pin_order.py $(FLOW_BUILD)/final.def $(HANDOFF)/iwf_pins.csv
+	@for report in clock_tree gray_bus; do \
+	  ls $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > /dev/null || \
+	    { echo "handoff: FAIL: run make $${report//_/-}-report on the final layout first"; exit 1; }; \
+	  cat $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > $(HANDOFF)/$$report.rpt; \
+	done
+	@ls $(HANDOFF)
+
+# Picture of the routed layout
+route-picture: $(FLOW_BUILD)/routed.png
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1)
+
+# Every stage from the sources, the sign-off command on the final layout, the project's own checks on
+# it and the hand-off views. Each part runs however the one before it ended, and any failure fails.
+SIGNOFF_JOBS ?= 2
+FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_max.spef \
+  CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(FLOW_BUILD)/final.v
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
