@@ -3,3 +3,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 03-synthesis-margin-before,ce59af0,placement,-0.0616,-0.2857,-0.0055,,,,ideal clocks
 03-synthesis-margin-after,ce59af0,placement,-0.0232,-0.0780,-0.0079,,,,ideal clocks
 05-placement-at-speed,387fa3e,placement,-0.0101,-0.0248,-0.0082,0.099,,79027,ideal clocks; 185594 cells; die 474.12 x 317.52 um
+06-clock-tree-first,cc5c936,cts,-0.2727,-1319.873,0.0013,,,,scan_en timed at the functional period; 20432 hold buffers
+06-clock-tree,cc5c936,cts,0.0156,0,0.0150,,,,core_clk 315.7-333.9 ps builder estimate; 9913 hold buffers
+07-global-route,cc5c936,global route,0.0585,0,0.0150,5,,,5 edges one track over; 17.3% of tracks
+07-detailed-route,cc5c936,route,,,,,0,80923,1686248 um of wire
+07-eco,cc5c936,eco,0.0033,0,0.0102,,0,,flow at both corners; reset paths held to the shift budget
+08-first-signoff,cc5c936,signoff,0.0723,0,-0.1100,,,,functional met; shift hold -110 ps at 386 endpoints
+08-after-fixes,cc5c936,signoff slack,0.0677,0,0.0101,,,,shift hold +28.0 ps and removal +2.7 ps at SS
+09-head-flow,e166f4e,final,0.0626,0,0.0156,4,0,,flow figures only; placement setup -187.9 ps with ideal clocks
