@@ -213,7 +213,9 @@ with 5% on-chip variation on cells and wires.
      - ``set_max_delay -ignore_clock_latency`` and a false hold path on each crossing, never a clock
        group. The crossings are the Gray pointers (700 ps), the elastic buffer data, the settings
        into the lanes, lane status and the reset inputs.
-     - none, since no chain leaves its domain
+     - the same bounds and false hold paths as in ``func``, since the lane clocks stay
+       asynchronous to ``core_clk`` while they shift; the lane reset inputs count from
+       ``core_clk``, whose copy of each lane reset is the later tree
    * - ``cfg_clk`` and ``core_clk``
      - timed as synchronous, with no exception
      - as every other clock
@@ -240,8 +242,8 @@ abstract             ``iwf.lef``                outline, pins on their layers, s
 timing model         ``iwf_slow.lib``,          ``func`` mode from the routed block with its
                      ``iwf_fast.lib``           parasitics, one per corner
 netlist              ``iwf.v``                  final netlist with scan chains and SRAM instances
-parasitics           ``iwf_max.spef``,          extracted at maximum and minimum RC
-                     ``iwf_min.spef``
+parasitics           ``iwf_max.spef``,          the kit has one set of extraction rules, so both
+                     ``iwf_min.spef``           files hold the same extraction, named by corner
 constraints          ``iwf_func.sdc``,          one per mode, as above
                      ``iwf_shift.sdc``
 pin order            ``iwf_pins.csv``           every pin with its edge, layer and position
