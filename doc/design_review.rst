@@ -83,8 +83,8 @@ Plan review
      - Logic is pipelined to 720 ps between neighbouring registers and 650 ps across branches. The
        general rotator's multipliers and the path from the group mux to the FFT input select are
        staged to those figures.
-     - planned: first placement run (SS, scan flops, OCV and uncertainty), then sign-off's
-       ``slack`` check
+     - placement run ``05-placement-at-speed`` (-10.1 ps with scan flops, OCV and uncertainty) and
+       sign-off's ``slack`` check on the routed layout (+72.3 ps at SS)
    * - R7
      - ``AXC_START`` and the lane enables were missing from the crossing list, so timing treated
        ``cfg_clk`` to ``rx_clk`` as synchronous, with edges about 2 ps apart, and every bit failed
@@ -108,8 +108,8 @@ Plan review
      - ``core_clk`` and ``cfg_clk`` enter side by side at the south edge centre, and the ``cfg_clk``
        tree repeats the core trunk's buffers and metal up to its taps. Every ``core_clk`` and
        ``cfg_clk`` sink lies in one 80 ps window at SS and FF.
-     - planned: clock-tree report at SS and FF, and sign-off's ``clocks`` check, on the first routed
-       run
+     - clock-tree report at SS and FF on the routed layout: one window of 53.6 ps at SS and 27.3 ps
+       at FF (run ``08-first-signoff``); sign-off's ``clocks`` check not yet run on it
    * - R10
      - Sign-off holds each port register within 47 ps (5% of 941 ps) of its clock's mean arrival,
        but the port registers sit at the edges of the tree (west end, pass-through corridor,
@@ -117,14 +117,16 @@ Plan review
      - moderate
      - The ``tu_``, ``dl_``, ``m_axis``, ``s_axil`` and lane registers are clocked within 40 ps of
        their clock's mean arrival at SS and FF.
-     - planned: clock-tree report and sign-off's ``clocks`` check on the first routed run
+     - clock-tree report on the routed layout: worst port register 9.6 ps from its mean at SS and
+       5.9 ps at FF (run ``08-first-signoff``)
    * - R11
      - At 400 x 270 um and 53% utilization about 8,700 um2 is left for cells, while the named
        registers alone (20,000 to 26,000 flops) take 7,200 to 9,500 um2.
      - moderate
      - About 13,000 um2 of cells and a core of about 420 x 280 um. The first synthesis sets the exact
        size.
-     - planned: first synthesis and placement runs, and the floorplan check on placed utilization
+     - first synthesis and placement (runs ``01`` and ``05``): cells came to 25,222 um2, twice the
+       estimate, so the core is 469.8 x 313.2 um at 53%; the floorplan check passes
    * - R12
      - A carrier that relocks, is enabled, leaves reset or has its offset changed in mid-symbol
        passes the completion test with part of its window one ring turn old or never written.
@@ -171,7 +173,8 @@ Second review of the plan
 -------------------------
 
 The plan was read a second time against the requirements, in the same way, and six more cases were
-found. They were worked on paper and nothing was run. The specification carries each fix.
+found. They were worked on paper. The specification carries each fix, and the status column gives what
+the runs have since shown.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,7 @@ found. They were worked on paper and nothing was run. The specification carries 
        ``M``, taken in ``[-M/2, M/2)``. Ring addresses and epoch tags come from that index.
      - ``alignment`` (late lanes wrap from 1023 to 0 inside the run), and the lane and scheduler unit
        benches
-     - fix specified, not yet run
+     - fixed; ``alignment`` and the unit benches pass
    * - S2
      - The lane loaded its frame count from ``tu_frame_number`` at its own position wrap. After a
        relock that missed the wrap the count stays one frame old, and at +20 ppm the lane's wrap and
@@ -201,8 +204,8 @@ found. They were worked on paper and nothing was run. The specification carries 
      - At its first entry after lock the lane takes the timing unit's previous, current or next frame,
        whichever puts the sample nearest the timing unit's position, and steps it at each wrap of its
        own position.
-     - ``reset_rx``, ``join`` and the lane unit bench
-     - fix specified, not yet run
+     - ``reset_rx``, ``join``, ``offsets`` and the lane unit bench
+     - fixed; the runs pass
    * - S3
      - A lane whose clock or data stops never advances its written index, so no symbol completes and
        the other three lanes stop too.
@@ -210,8 +213,8 @@ found. They were worked on paper and nothing was run. The specification carries 
      - A carrier that lags the leading active carrier by more than ``LAG_LIMIT`` samples (default
        400) is untracked and counted in ``LAG_COUNT``. It rejoins with a new join index once the lag
        is within the limit.
-     - ``stopped_lane``
-     - fix specified, not yet run
+     - ``stopped_lane``, and ``lag_rejoin`` and ``lag_limit_rejoin`` of the second bench
+     - fixed; the runs pass
    * - S4
      - The PHY launches lane data on the clock that it drives into the block, so data can change
        150 ps after the ``rx_clk`` edge at the port, while the capturing flops see that edge only
@@ -219,9 +222,9 @@ found. They were worked on paper and nothing was run. The specification carries 
      - serious
      - The lane constraints add a second hold check, against the ``rx_clk`` edge at the port with the
        tree propagated.
-     - planned: sign-off's ``slack`` check in ``func`` at FF on the first routed run, once the tree
-       is built
-     - fix in constraints, not yet run
+     - sign-off's ``slack`` check in ``func`` at FF on the routed layout (run
+       ``08-first-signoff``: hold +10.1 ps at FF over all functional endpoints)
+     - fixed in the constraints; met on the routed layout
    * - S5
      - Subtracting each lane's link delay from its frame position misaligns the carriers, because a
        longer fibre delays the hyperframe marker and the samples together and leaves the position
@@ -231,7 +234,7 @@ found. They were worked on paper and nothing was run. The specification carries 
        describes how the radio frames its data and is separate from the arrival delay. The
        specification (Air index and link offset) works an example.
      - ``alignment`` (arrival delays, offsets 0) and ``offsets`` (offsets, no delays)
-     - fix specified, not yet run
+     - fixed; the runs pass
    * - S6
      - A reset asserted asynchronously reaches the synchronous-reset registers at any moment. The core
        reads register settings directly, so a register reset close to a ``core_clk`` edge can leave a
@@ -242,4 +245,6 @@ found. They were worked on paper and nothing was run. The specification carries 
        asynchronous edge.
      - ``reset_cfg``, and sign-off's ``crossings`` check (reset scheme). The metastability itself
        cannot be shown in RTL simulation.
-     - fix specified, not yet run
+     - fixed; ``reset_cfg`` passes. The first whole sign-off found the register reset's
+       asynchronous edge still reaching the AXI4-Lite handshake registers, which now read the
+       readies before the gate; the crossing check has not run again since (pending)
