@@ -165,9 +165,10 @@ Plan review
      - moderate
      - None in the block, because AXI4-Stream needs ``tvalid`` low in reset. The MAC's receiver
        must share ``core_rst_n`` (specification, Clocks and resets). Clearing ``CARRIER_ENABLE``,
-       or a register reset, stops the output at a packet boundary.
-     - ``reset_core`` (first packet after release whole and correct) and ``reset_cfg`` (packet in
-       flight finishes)
+       or a register reset, stops the output at the end of the symbol already complete, so no
+       packet is cut.
+     - ``reset_core`` (first packet after release whole and correct) and ``reset_cfg`` (the complete
+       symbol goes out whole, nothing after it)
 
 Second review of the plan
 -------------------------
