@@ -342,6 +342,33 @@ samples past its window's first sample (2.5 us of skew). The last carrier's turn
 for the read pipeline and leaves 206 samples, about 1,780 cycles, for output stalls within a symbol
 before a carrier-symbol is dropped.
 
+Floorplan and clock trees
+-------------------------
+
+The first synthesis gave 25,222 um2 of cells (29,326 with scan flops) and the 22 macros take
+48,527 um2, so at the starting utilization of 53% and 3:2 the core is 469.8 x 313.2 um and the die
+474.12 x 317.52 um. The plan's 420 x 280 um assumed half that cell area. From north to south:
+
+* the four lane front ends and elastic buffers along the north edge, each under its lane's pins,
+  with each buffer's pointers and synchronizers fenced together;
+* the north ring row, the middle band and the south ring row. The sixteen rings form four lane
+  groups of two by two, with the pin edges of each group facing a channel that holds its write
+  assemblers and group read mux;
+* the middle band holds the FFT input select and quarter buffer near the centre, the FFT running
+  east, the shuffle register files beside stages 4 and 5, and the registers and timing input at
+  the west end. The reorder SRAMs stand at the east end of the south row, and the compressor,
+  packetizer and ``m_axis`` registers in the south-east under their pins;
+* the pass-through runs straight over the western ring columns on M5 and M7, with its two
+  registers in the middle band under the corridor.
+
+``core_clk`` and ``cfg_clk`` enter side by side at the south edge centre. The core tree is built
+from SLVT buffers with the SRAM clock pins left off while it is built, and each SRAM then gets its
+own leaf buffer from the nearest register leaf of its clock. ``cfg_clk`` repeats the first two
+buffers of the core trunk before its own tree, so that every ``core_clk`` and ``cfg_clk`` sink falls
+in one window. Each ``rx_clk`` tree is local to its lane. The power grid has M1 rails, M5 and M6
+straps, macro grids over the SRAMs and M7 straps that carry the block's supply pins. Signals route
+on M2 to M7.
+
 Test stimulus
 -------------
 
