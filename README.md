@@ -60,9 +60,10 @@ What is open (each in `signoff/pending` with its figure):
   50,000 cells did not allow for the kit's flops having only an inverted output (about 40,000
   inverters keep register polarity as written) nor for the FFT's 77,700 cells. At 12 carriers the
   count would still be near 150,000, so `NUM_CARRIERS` stays at 16.
-- FFT throughput figure: the bench reports 4,097 cycles per symbol (3.999 samples a cycle). A
-  probe of the FFT input counted exactly 4,096, so the extra cycle is the bench's rounding of beat
-  times, not a gap in the pipeline.
+- FFT throughput figure: the bench reports 4,097 cycles per symbol in Verilator (3.999 samples a
+  cycle) and 4,096 in the simulator. A probe inside the design counted the FFT input and the
+  packets' final beats exactly 256 cycles apart, so it is not settled whether the extra cycle is
+  in the output path or in the bench's sampling of coincident clock edges.
 - The whole sign-off ran once, on the first routed layout, with a design description that named
   only the package: the bench, gate simulation, RTL comparison, power and IR drop did not run in it,
   and DRC did not finish (20 of 308 windows in 70 minutes, with rule classes not yet traced).
