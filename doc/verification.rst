@@ -134,13 +134,15 @@ registers      8.7 us      0.3 s           1.0 s          pass
 figure (workload)          Verilator  simulator
 ========================== ========== ==========
 carriers                   16         16
-fft_cycles_per_symbol      4,097      4,096
-symbol_latency_cycles      4,638      4,637
+fft_cycles_per_symbol      4,096      4,096
+symbol_latency_cycles      4,637      4,637
 ========================== ========== ==========
 
-Packets of one symbol leave 255 to 257 cycles apart, so the FFT figure is 4,096 or 4,097 depending
-on where the crossings resolve, which the two simulators order differently at coincident edges.
-At 4,097 the throughput goal of four samples a cycle is missed by one cycle in 4,097.
+Packets of one symbol leave exactly 256 cycles apart in both simulators. Verilator 5.046 cuts
+``$realtime`` to whole nanoseconds inside a product, which once made the bench's cycle count read
+one edge early at about half the edges, so packets seemed 255 to 257 cycles apart and the figure
+read 4,097 there. Both benches now take the time into a ``realtime`` variable before scaling it,
+and every packet and symbol line of the workload run is the same in the two simulators.
 
 The runs were repeated in Verilator with ``--x-initial unique``, random register starts and seeds
 1 to 4 (backpressure 1 to 12), and all passed.
