@@ -18,7 +18,9 @@ ppm offset. Its edges are placed from an exact running sum, so the mean period k
 1 ps resolution. Words 1 to 5 of each basic frame and the words outside the four containers carry
 random data. The timing unit's pulse marks the start of frame 0 at 3.6 us, on a ``core_clk`` edge,
 with ``tu_frame_number`` 0 and held there. The streams start at air index -384, so every lane locks
-while it still delivers frame 1023, and the late ones still do when symbol 0 is written.
+while it still delivers frame 1023, and the late ones still do when symbol 0 is written. In the
+offsets run the pulse names frame 9 instead. The streams stay those of frame 0, so only ``frameId``
+changes in the packets.
 
 The expected packets of symbols 0 to 7 of frame 0, all sixteen carriers, come from the reference
 model (``make cases``), so no run goes past symbol 7. The monitor on ``m_axis`` finds each packet's
@@ -60,7 +62,8 @@ alignment        arrival delays across 2.5 us, clocks at +20, -20, +13 and -7   
                  ``STATUS`` with every lane locked and every carrier tracked
 offsets          ``LANE_OFFSET`` -1,200 and -3,000 (positions wrap inside        second review
                  symbols 1 and 2), +150 on the latest lane (wraps after the      cases 2 and 5
-                 pulse), -614,400 (chooses frame T - 1); bit match
+                 pulse), -614,400 (chooses frame T - 1); the pulse names frame
+                 9, and every packet carries ``frameId`` 9; bit match
 reset_rx         each ``rx_rst_nL`` alone for 40 ns while the lane delivers the  R12, R13, second
                  middle of symbol 1 (lanes 0, 1) or 2 (lanes 2, 3): that symbol  review case 2
                  has no packet of the lane's carriers, the ones before and after
@@ -85,21 +88,29 @@ backpressure     symbol 0 under random ``tready``-low runs of 1 to 1,200 cycles,
                  ``DROP_COUNT``, no packet cut or corrupted, symbol 3 whole
 join             carrier 5 enabled in the middle of symbol 1 (no packet for      R12
                  symbols 0 and 1), a bad control block on lane 2 and a write of
-                 ``LANE_OFFSET3`` in the middle of symbol 2 (no packet of those
-                 lanes for symbol 2): all rejoin at the next symbol
+                 ``LANE_OFFSET3`` in the middle of symbol 2, then a data word
+                 with header ``2'b00`` on lane 2 after its relock (no packet of
+                 those lanes for symbol 2): all rejoin at the next symbol;
+                 ``LOCK_COUNT`` 2
 lane_settings    ``AXC_START`` 21 and 36 from the start; lane 2 disabled in      R7
                  symbol 1, moved to 30 with its stream, enabled again, back from
                  symbol 2; MAC addresses and every eAxC ID away from their
                  defaults
 stopped_lane     ``rx_clk3`` stops in symbol 1: carriers 0 to 11 send every      second review
                  symbol, carriers 12 to 15 nothing after symbol 0; ``LAG_COUNT`` case 3
-                 4, lag bit and ``irq`` set, 12 carriers tracked in ``STATUS``
+                 4, lag bit and ``irq`` set, 12 carriers tracked in ``STATUS``;
+                 then every lane clock stops and each ``rx_rst_nL`` is asserted
+                 in turn and held: ``STATUS`` shows that lane without lock,
+                 frame or tracked carrier, and the lanes not yet reset as before
 registers        every register's default and access type, unlisted addresses    interface
                  (read 0, writes reach nothing), byte strobes, address and data
                  apart in either order, a write and a read of one register in
                  one cycle, ``STATUS`` before and after the frame pulse, a lock
                  loss setting ``IRQ_STATUS``, W1C with and without strobes, and
-                 ``irq``
+                 ``irq``; a write of 1 to the lock-loss bit whose response is
+                 held 1 us while a lock loss arrives leaves the bit set; read
+                 data held by ``rready`` low for 20 cycles keeps its value
+                 while a second read waits, and both are answered in order
 ================ =============================================================== ==================
 
 The aligned end of a symbol is taken at the ports, as the edge at which the last lane delivers the
@@ -119,15 +130,15 @@ run            simulated   Verilator (cpu) simulator      result
 ============== =========== =============== ============== ==========
 workload       38.6 us     0.9 s           2.0 s          pass
 alignment      38.6 us     1.0 s           2.0 s          pass
-offsets        38.6 us     1.0 s           2.0 s          pass
+offsets        38.6 us     0.8 s           1.8 s          pass
 reset_rx       45.8 us     1.0 s           2.2 s          pass
 reset_core     45.8 us     1.0 s           2.0 s          pass
 reset_cfg      36.6 us     0.9 s           1.7 s          pass
 backpressure   47.6 us     1.1 s           2.0 s          pass
-join           45.6 us     1.1 s           1.8 s          pass
+join           45.6 us     1.3 s           2.8 s          pass
 lane_settings  45.6 us     1.0 s           1.5 s          pass
-stopped_lane   44.6 us     1.0 s           1.3 s          pass
-registers      8.7 us      0.3 s           1.0 s          pass
+stopped_lane   44.7 us     1.2 s           1.0 s          pass
+registers      9.8 us      0.3 s           0.9 s          pass
 ============== =========== =============== ============== ==========
 
 ========================== ========== ==========
@@ -152,7 +163,8 @@ How each check was seen to fail
 
 ``+expected=FILE`` replaces the reference and ``+inject=NAME`` makes one expectation wrong. The
 X checks and the early AXI4-Lite responses were shown in the simulator against a stand-in of the
-ports that drives unknown or early outputs. Every case below failed its run with the message named.
+ports that drives unknown or early outputs. The last five checks were shown with mutants of the
+sign-off draw in the design. Every case below failed its run with the message named.
 
 ======================================= ==================== ==============================================
 check                                   run and input        message
@@ -189,6 +201,20 @@ control outputs known after reset       registers, stand-in  ``m_axis_tvalid is 
                                         with unknown outputs handshake output or irq is unknown``
 no unknown bits in a beat               workload, stand-in   ``beat 0 has unknown bits``
 watchdog                                workload, watchdog   ``watchdog: the scenario did not finish``
+``frameId`` of a frame other than 0     offsets, the frame   ``carrier 0 packet for frame 7 ..., outside
+                                        division's compare   the reference``
+                                        mutated
+a clearing write acts before response   registers, a write   ``IRQ_STATUS after a lock loss while a write
+                                        applied again while  clearing it held its response``
+                                        its response waits
+lane reset in the core, clocks stopped  stopped_lane, the    ``STATUS with the lane clocks stopped and
+                                        core's copy of lane  lanes 0 to 1 in reset``
+                                        1's reset held high
+data word with header ``2'b00``         join, lane 2 taking  ``LOCK_COUNT: register 10c reads 00000001,
+                                        ``2'b00`` as data    expected 00000002``
+held read data keeps its value          registers, the read  ``read data 00000190 while answering read 1,
+                                        address accepted     expected ID, held by rready low``
+                                        while data is held
 ======================================= ==================== ==============================================
 
 The reset_rx run also failed on the scheduler of an earlier commit, whose join sweep could take a
@@ -251,3 +277,28 @@ What is not covered
   slip, so ``SLIP_COUNT`` and the slip bit are only seen at zero.
 * The scan ports are held at 0, and ``test_mode`` is never raised in the testbench.
 * Mutant survivors and the coverage figures are listed in the pending files with their counts.
+
+Seven mutants of the sign-off draw change nothing that a port or register shows in zero-delay
+simulation, so no run can catch them:
+
+=================================== ===============================================================
+mutant                              why no output changes
+=================================== ===============================================================
+rotator clip test, one bit forced   The positive clip test of a stage 6 trivial rotator sees a
+                                    16-bit value, so it is false with or without the forced bit.
+shuffle write clock inverted        Every write pin of the stage 5 register file comes from
+                                    registers gated with the same enable, so it holds from one
+                                    rising edge to the next, also through a stall. The inverted
+                                    clock stores each word half a cycle early at its own address,
+                                    and the read in between is two words ahead. Only timing tells
+                                    the two edges apart.
+ring read group gate reset removed  The group register has no reset, and its word is used only in
+                                    the cycle after a capture.
+elastic buffer pointer resets       Every reset of one side also resets the other, and the flush
+                                    handshake sets both binary pointers to zero before the first
+                                    write or read. This covers ``write_binary`` of lanes 2 and 3
+                                    and ``read_binary`` of lane 2.
+scheduler symbol number             The mutant changes the number only in the first cycle of the
+                                    half-subframe search. It is set to zero when the search ends,
+                                    and read only when a carrier is issued.
+=================================== ===============================================================
