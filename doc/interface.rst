@@ -123,7 +123,9 @@ cycle                                            free cycle (within two cycles)
                                                  turn once the ring's slack is spent, and counted
 lane loses lock                                  its carriers are untracked at once, the symbols
                                                  already issued finish, later ones go without them
-lane ``L`` reset alone                           as lock loss, and its buffer is emptied
+lane ``L`` reset alone                           as lock loss, and its buffer is emptied; with
+                                                 ``rx_clkL`` stopped the lane shows no lock
+                                                 after the release until it locks again
 core reset                                       ``m_axis_tvalid`` falls at once, the packet in
                                                  flight is cut, all carriers rejoin after release
 register reset                                   every carrier is disabled; the symbol already

@@ -70,7 +70,10 @@ What a reset of one domain alone does:
 
 * ``rx_rst_nL`` drops lane ``L``'s lock, flushes its elastic buffer from both sides and clears its
   carriers' tracking. The carriers rejoin at the first symbol that starts after the lane has locked
-  again and chosen its frame number.
+  again and chosen its frame number. The core's copy of the reset acts even while the lane's
+  recovered clock is stopped, and after a lane or core reset the core takes the lane as locked only
+  once it has seen the receiver unlocked, so a lane whose clock stays stopped shows no lock after
+  the release.
 * ``core_rst_n`` flushes every elastic buffer's read side, and the write sides and lane front ends
   follow through their own copies of the core reset, so every lane locks again after the release. It clears the scheduler, the FFT valid flags, the output and every
   counter. The timing unit's frame and position are kept, so the carriers rejoin within a symbol of

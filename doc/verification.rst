@@ -101,7 +101,8 @@ stopped_lane     ``rx_clk3`` stops in symbol 1: carriers 0 to 11 send every     
                  4, lag bit and ``irq`` set, 12 carriers tracked in ``STATUS``;
                  then every lane clock stops and each ``rx_rst_nL`` is asserted
                  in turn and held: ``STATUS`` shows that lane without lock,
-                 frame or tracked carrier, and the lanes not yet reset as before
+                 frame or tracked carrier, and the lanes not yet reset as before;
+                 released with the clocks still stopped, no lane shows a lock
 registers        every register's default and access type, unlisted addresses    interface
                  (read 0, writes reach nothing), byte strobes, address and data
                  apart in either order, a write and a read of one register in
@@ -210,6 +211,10 @@ a clearing write acts before response   registers, a write   ``IRQ_STATUS after 
 lane reset in the core, clocks stopped  stopped_lane, the    ``STATUS with the lane clocks stopped and
                                         core's copy of lane  lanes 0 to 1 in reset``
                                         1's reset held high
+no stale lock after a lane reset        stopped_lane, the    ``STATUS after the lane resets end with the
+                                        RTL before the lock  lane clocks stopped: ... reads 0000010f``
+                                        was cleared in the
+                                        core
 data word with header ``2'b00``         join, lane 2 taking  ``LOCK_COUNT: register 10c reads 00000001,
                                         ``2'b00`` as data    expected 00000002``
 held read data keeps its value          registers, the read  ``read data 00000190 while answering read 1,

@@ -169,6 +169,7 @@ module iwf
     logic                  locked_rx;
     logic                  locked_core;
     logic                  locked_last;
+    logic                  lock_cleared;
     logic                  entry_valid;
     logic [ENTRY_BITS-1:0] entry_data;
     logic                  read_valid;
@@ -246,7 +247,17 @@ module iwf
       end
     end
 
-    assign lane_locked[lane] = locked_core & lane_reset_in_core_n;
+    // A reset reaches the receiver only on its own clock edges, so its lock bit may be stale. The
+    // lane counts as locked again only once the core has seen it unlocked after the reset.
+    always_ff @(posedge core_clk) begin
+      if (!(core_reset_n & lane_reset_in_core_n)) begin
+        lock_cleared <= 1'b0;
+      end else if (!locked_core) begin
+        lock_cleared <= 1'b1;
+      end
+    end
+
+    assign lane_locked[lane] = locked_core & lock_cleared;
     assign lane_lost[lane] = locked_last & ~locked_core;
 
     ring_writer writer (
