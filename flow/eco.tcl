@@ -126,6 +126,10 @@ extract_both_corners 5_4_eco_before
 lassign [eco_figures before] setup_wns setup_tns hold_wns hold_tns
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 
+# The sign-off's slew limit of 320 ps, which neither the libraries nor the constraints state, so
+# the earlier repairs left a few nets over it
+set_max_transition 320 [current_design]
+
 set before [cell_state]
 remove_fillers
 global_route -start_incremental
