@@ -130,42 +130,52 @@ set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLAC
 # the earlier repairs left a few nets over it
 set_max_transition 320 [current_design]
 
-set before [cell_state]
-remove_fillers
-global_route -start_incremental
-set touched [pull_synchronizer_stages 20]
-lappend touched {*}[buffer_bare_inputs]
-repair_design_helper
-if {$setup_wns < 0 || $hold_wns < $hold_margin} { repair_timing_helper }
-detailed_placement
-check_placement -verbose
-
-# Nets on new, resized or moved cells, and nets that lost a pin, are routed again
-set block [ord::get_db_block]
-set after [cell_state]
-set nets {}
-foreach name $touched { dict set nets $name [$block findNet $name] }
-set changed 0
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+# Three rounds at most. The first repairs against the extracted wires of nets that it has just moved,
+# so further rounds on the routed and extracted result take what misses remain.
+foreach round {1 2 3} {
+  if {$round > 1} {
+    if {$setup_wns >= 0 && $hold_wns >= $hold_margin} break
   }
-}
-dict for {name net} $nets {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+  set before [cell_state]
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  if {$round == 1} {
+    lappend touched {*}[pull_synchronizer_stages 20]
+    lappend touched {*}[buffer_bare_inputs]
+  }
+  repair_design_helper
+  if {$setup_wns < 0 || $hold_wns < $hold_margin} { repair_timing_helper }
+  detailed_placement
+  check_placement -verbose
 
-extract_both_corners 5_4_eco_after
-eco_figures after
+  # Nets on new, resized or moved cells, and nets that lost a pin, are routed again
+  set block [ord::get_db_block]
+  set after [cell_state]
+  set nets {}
+  foreach name $touched { dict set nets $name [$block findNet $name] }
+  set changed 0
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: round $round, $changed cells new, resized or moved, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$round.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  extract_both_corners 5_4_eco_round$round
+  lassign [eco_figures "round $round"] setup_wns setup_tns hold_wns hold_tns
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_electrical.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
