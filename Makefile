@@ -31,7 +31,7 @@ model-test:
 
 # sign-off command on the sources alone
 bench-signoff:
-	signoff run signoff/iwf.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/iwf.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 clean:
 	rm -rf $(BUILD)/*

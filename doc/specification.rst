@@ -372,6 +372,14 @@ in one window. Each ``rx_clk`` tree is local to its lane. The power grid has M1 
 straps, macro grids over the SRAMs and M7 straps that carry the block's supply pins. Signals route
 on M2 to M7.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit df681dd. A later change to it needs a reason from a run report, a
+review or a failing test, and its commit gives that reason. The outline that goes with the freeze
+is a die of 474.12 x 317.52 um (150,540 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
+utilization.
+
 Test stimulus
 -------------
 

@@ -190,7 +190,7 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 
 # Every stage from the sources, the sign-off command on the final layout, the project's own checks on
 # it and the hand-off views. Each part runs however the one before it ended, and any failure fails.
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 12
 FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_max.spef \
   CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(FLOW_BUILD)/final.v
 signoff:
