@@ -377,7 +377,7 @@ RTL freeze
 
 The RTL is frozen at commit df681dd. A later change to it needs a reason from a run report, a
 review or a failing test, and its commit gives that reason. The outline that goes with the freeze
-is a die of 474.12 x 317.52 um (150,540 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
+is a die of 474.12 x 317.52 um (150,543 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
 utilization.
 
 Test stimulus
