@@ -36,6 +36,9 @@ bench-signoff:
 clean:
 	rm -rf $(BUILD)/*
 
-# small layout picture for the README, from the flow's full-size one
+# small layout pictures for the README, from the flow's full-size ones
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 720x -colors 64 -strip $@
+
+doc/images/routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 720x -colors 64 -strip $@

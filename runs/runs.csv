@@ -11,3 +11,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 08-first-signoff,cc5c936,signoff,0.0723,0,-0.1100,,,,functional met; shift hold -110 ps at 386 endpoints
 08-after-fixes,cc5c936,signoff slack,0.0677,0,0.0101,,,,shift hold +28.0 ps and removal +2.7 ps at SS
 09-head-flow,e166f4e,final,0.0626,0,0.0156,4,0,,flow figures only; placement setup -187.9 ps with ideal clocks
+09-whole-signoff,e55a5fb,signoff,,,,,0,,whole run stopped in the constraint audits after 118 min; slack met in both modes; one net over the slew limit; DRC no rule beyond stock blocks in 308 windows
