@@ -248,4 +248,5 @@ the runs have since shown.
        cannot be shown in RTL simulation.
      - fixed; ``reset_cfg`` passes. The first whole sign-off found the register reset's
        asynchronous edge still reaching the AXI4-Lite handshake registers, which now read the
-       readies before the gate; the crossing check has not run again since (pending)
+       readies before the gate, and the crossing check passes on the layout of run
+       ``10-frozen-rtl``
