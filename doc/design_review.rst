@@ -108,8 +108,8 @@ Plan review
      - ``core_clk`` and ``cfg_clk`` enter side by side at the south edge centre, and the ``cfg_clk``
        tree repeats the core trunk's buffers and metal up to its taps. Every ``core_clk`` and
        ``cfg_clk`` sink lies in one 80 ps window at SS and FF.
-     - clock-tree report at SS and FF on the routed layout: one window of 53.6 ps at SS and 27.3 ps
-       at FF (run ``08-first-signoff``); sign-off's ``clocks`` check not yet run on it
+     - clock-tree report at SS and FF on the routed layout: one window of 44.3 ps at SS and 27.4 ps
+       at FF (run ``10-frozen-rtl``)
    * - R10
      - Sign-off holds each port register within 47 ps (5% of 941 ps) of its clock's mean arrival,
        but the port registers sit at the edges of the tree (west end, pass-through corridor,
@@ -117,8 +117,8 @@ Plan review
      - moderate
      - The ``tu_``, ``dl_``, ``m_axis``, ``s_axil`` and lane registers are clocked within 40 ps of
        their clock's mean arrival at SS and FF.
-     - clock-tree report on the routed layout: worst port register 9.6 ps from its mean at SS and
-       5.9 ps at FF (run ``08-first-signoff``)
+     - clock-tree report on the routed layout: worst port register 10.2 ps from its mean at SS and
+       8.4 ps at FF (run ``10-frozen-rtl``)
    * - R11
      - At 400 x 270 um and 53% utilization about 8,700 um2 is left for cells, while the named
        registers alone (20,000 to 26,000 flops) take 7,200 to 9,500 um2.
@@ -224,8 +224,9 @@ the runs have since shown.
      - The lane constraints add a second hold check, against the ``rx_clk`` edge at the port with the
        tree propagated.
      - sign-off's ``slack`` check in ``func`` at FF on the routed layout (run
-       ``08-first-signoff``: hold +10.1 ps at FF over all functional endpoints)
-     - fixed in the constraints; met on the routed layout
+       ``10-frozen-rtl``: hold +7.7 ps at FF over all functional endpoints)
+     - fixed in the constraints; met on the routed layout. Sign-off's ``sdc`` check then reads the
+       lane budget one tree insertion early, most likely because of this second entry (pending)
    * - S5
      - Subtracting each lane's link delay from its frame position misaligns the carriers, because a
        longer fibre delays the hyperframe marker and the samples together and leaves the position

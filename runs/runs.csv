@@ -12,3 +12,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 08-after-fixes,cc5c936,signoff slack,0.0677,0,0.0101,,,,shift hold +28.0 ps and removal +2.7 ps at SS
 09-head-flow,e166f4e,final,0.0626,0,0.0156,4,0,,flow figures only; placement setup -187.9 ps with ideal clocks
 09-whole-signoff,e55a5fb,signoff,,,,,0,,whole run stopped in the constraint audits after 118 min; slack met in both modes; one net over the slew limit; DRC no rule beyond stock blocks in 308 windows
+10-frozen-rtl,a8ab394,signoff,0.0047,0,0.0024,2,0,150543,RTL df681dd from synthesis; ECO three rounds; slack met in both modes at SS TT FF; misses: size; slew at 8 pins; lane input budgets; record
