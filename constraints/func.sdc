@@ -34,15 +34,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
-# Lanes, north
+# Lanes, north. The PHY launches on the clock that it drives into the block, so each lane's budget
+# counts from the rx_clk edge at the port (no mean-arrival reference): the whole lane tree's
+# insertion lies on the capture side, against hold.
 foreach lane {0 1 2 3} {
-  set rx [at_mean_arrival rx_clk$lane]
   set lane_ports [get_ports "lane${lane}_*"]
-  set_input_delay {*}$rx -max 1100 $lane_ports
-  set_input_delay {*}$rx -min 150 $lane_ports
-  # The PHY launches on the clock that it drives into the block, so hold is checked a second time
-  # against the edge at the port, with the whole tree's insertion on the capture side.
-  set_input_delay -clock rx_clk$lane -min 150 -add_delay $lane_ports
+  set_input_delay -clock rx_clk$lane -max 1100 $lane_ports
+  set_input_delay -clock rx_clk$lane -min 150 $lane_ports
 }
 
 # eCPRI stream, south-east
