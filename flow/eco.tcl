@@ -4,12 +4,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_DIR)/open_extraction.tcl
+
 proc extract_both_corners {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  open_extraction $def $spef $::env(LOG_DIR)/5_4_eco_extract_$name.log
+  file delete $def
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 proc eco_figures {label} {
@@ -78,15 +82,6 @@ proc pull_synchronizer_stages {limit_um} {
   return [dict keys $touched]
 }
 
-# Shift-mode budgets of the paths from the reset inputs to the handshake outputs. In shift the reset
-# synchronizers pass their input straight through, and both ports take 40% of the 4 ns period, which
-# leaves 680 ps for the path against 941 or 1,882 ps in the functional mode.
-set shift_path [expr {4000 - 120 - 2 * 1600}]
-set_max_delay [expr {$shift_path + 420}] -ignore_clock_latency -from [get_ports core_rst_n] \
-  -to [get_ports -filter "direction == output" m_axis_*]
-set_max_delay [expr {$shift_path + 1030}] -ignore_clock_latency -from [get_ports cfg_rst_n] \
-  -to [get_ports -filter "direction == output" {s_axil_* irq}]
-
 # Inputs that the repairs left without a buffer get one at the pin, kept from later repairs, since
 # every switching port needs one. Returns the nets whose pins changed.
 proc buffer_bare_inputs {} {
@@ -125,10 +120,16 @@ proc buffer_bare_inputs {} {
 extract_both_corners 5_4_eco_before
 lassign [eco_figures before] setup_wns setup_tns hold_wns hold_tns
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set ::env(SETUP_SLACK_MARGIN) 0
 
-# The sign-off's slew limit of 320 ps, which neither the libraries nor the constraints state, so
-# the earlier repairs left a few nets over it
-set_max_transition 320 [current_design]
+# The functional constraints hold test_mode at 0, and the timer then takes its buffer tree as
+# constant and leaves its slews out of repair. Sign-off judges them (the tree switches in test), so
+# electrical repair runs with test_mode free.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Three rounds at most. The first repairs against the extracted wires of nets that it has just moved,
 # so further rounds on the routed and extracted result take what misses remain.
@@ -144,7 +145,7 @@ foreach round {1 2 3} {
     lappend touched {*}[pull_synchronizer_stages 20]
     lappend touched {*}[buffer_bare_inputs]
   }
-  repair_design_helper
+  repair_electrical
   if {$setup_wns < 0 || $hold_wns < $hold_margin} { repair_timing_helper }
   detailed_placement
   check_placement -verbose
@@ -176,7 +177,9 @@ foreach round {1 2 3} {
   extract_both_corners 5_4_eco_round$round
   lassign [eco_figures "round $round"] setup_wns setup_tns hold_wns hold_tns
 }
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_electrical.rpt
+set_case_analysis 0 [get_ports test_mode]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

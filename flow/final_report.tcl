@@ -1,8 +1,10 @@
 # Final database: parasitics for each corner and timing at both corners
 
-# The kit has one set of extraction rules, so the maximum and minimum RC views are the same extraction
-file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_final_max.spef
-file copy -force $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_final_min.spef
+# The kit has one set of extraction rules, so the maximum and minimum RC views are the same extraction,
+# made by the open extractor as in the ECO
+source $::env(FLOW_DIR)/open_extraction.tcl
+open_extraction $::env(RESULTS_DIR)/6_final.def $::env(RESULTS_DIR)/6_final_max.spef $::env(LOG_DIR)/6_extract.log
+file copy -force $::env(RESULTS_DIR)/6_final_max.spef $::env(RESULTS_DIR)/6_final_min.spef
 read_spef -corner slow $::env(RESULTS_DIR)/6_final_max.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final_min.spef
 

@@ -129,7 +129,7 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.sum
 route: $(FLOW_BUILD)/route.done
 
 # ECO on the routed database: the last setup and hold misses, routed incrementally
-ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.tcl flow/open_extraction.tcl flow/extract.tcl flow/cut_resistance.tcl
 $(STAMPS)/eco.sum: | $(FLOW_BUILD)/route.done
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 $(FLOW_BUILD)/eco.done: $(STAMPS)/eco.sum
