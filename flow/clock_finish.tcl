@@ -213,6 +213,16 @@ source $::env(IWF_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Shift-mode budgets of the paths from the reset inputs to the handshake outputs. In shift the reset
+# synchronizers pass their input straight through, and both ports take 40% of the 4 ns period, which
+# leaves 680 ps for the path against 941 or 1,882 ps in the functional mode. Given here, the tree and
+# global-route repairs meet them on estimates, and the routed ECO does not meet them first.
+set shift_path [expr {4000 - 120 - 2 * 1600}]
+set_max_delay [expr {$shift_path + 420}] -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_ports -filter "direction == output" m_axis_*]
+set_max_delay [expr {$shift_path + 1030}] -ignore_clock_latency -from [get_ports cfg_rst_n] \
+  -to [get_ports -filter "direction == output" {s_axil_* irq}]
+
 # Hold repair may use the delay cells, which the earlier stages leave out with the other small cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 

@@ -12,8 +12,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 1% of the cells
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Hold margin: the flow's view of hold read 3.5 ps better than the sign-off's in run 10, on other
+# extracted wires. Setup margin: the FFT rotators' multipliers fill the period at the slow corner, so
+# the tree and global-route repairs leave them room that a small change upstream does not use up;
+# the routed ECO repairs to zero.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
