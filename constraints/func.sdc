@@ -35,14 +35,12 @@ set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
 # Lanes, north
+# The PHY launches on the clock that it drives into the block, so the lane budgets count from the
+# rx_clk edge at the pin, with the whole tree's insertion on the capture side.
 foreach lane {0 1 2 3} {
-  set rx [at_mean_arrival rx_clk$lane]
   set lane_ports [get_ports "lane${lane}_*"]
-  set_input_delay {*}$rx -max 1100 $lane_ports
-  set_input_delay {*}$rx -min 150 $lane_ports
-  # The PHY launches on the clock that it drives into the block, so hold is checked a second time
-  # against the edge at the port, with the whole tree's insertion on the capture side.
-  set_input_delay -clock rx_clk$lane -min 150 -add_delay $lane_ports
+  set_input_delay -clock rx_clk$lane -max 1100 $lane_ports
+  set_input_delay -clock rx_clk$lane -min 150 $lane_ports
 }
 
 # eCPRI stream, south-east

@@ -2,7 +2,8 @@ Nesosilicate-IWF interface
 ==========================
 
 This is what the block shows at its ports and registers. The function behind them is in the
-specification. Every port is timed from the mean clock arrival at its registers.
+specification. The lane inputs are timed from the ``rx_clk`` edge at the block's pin, and every
+other port from the mean clock arrival at its registers.
 
 Ports
 -----
