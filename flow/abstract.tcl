@@ -6,14 +6,16 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The kit has one set of extraction rules, so the typical corner reads the same parasitics
 set corner [lindex $::env(CORNERS) 0]
-read_spef $::env(RESULTS_DIR)/6_final_[dict get {slow max fast min} $corner].spef
+read_spef $::env(RESULTS_DIR)/6_final_[dict get {slow max typical max fast min} $corner].spef
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/views_func.sdc
 set_propagated_clock [all_clocks]
 
 # the chip adds its own latency up to the clock pins
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name iwf_$corner $::env(RESULTS_DIR)/iwf_$corner.lib
+set name iwf_[dict get {slow ss typical tt fast ff} $corner]
+write_timing_model -library_name $name $::env(RESULTS_DIR)/$name.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/iwf.lef
-puts "abstract: iwf_$corner.lib and iwf.lef written"
+puts "abstract: $name.lib and iwf.lef written"

@@ -154,33 +154,64 @@ $(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
 final: $(FLOW_BUILD)/final.def
 
 # Hand-off views from the final database: timing models one corner a session, so that the fast view
-# keeps its own clock-to-output, and each mode's constraints against the built tree
-HANDOFF = $(CURDIR)/build/handoff
+# keeps its own clock-to-output, and each mode's constraints against the built tree. The views that
+# are committed get a first line that names their generator in place of the tool's own.
+HANDOFF ?= $(FLOW_BUILD)/handoff
+ORFS_VIEWS = $(subst flow/config.mk,flow/views.mk,$(ORFS))
+LEF_GENERATOR = \# Abstract of iwf, written by flow/abstract.tcl (make handoff) from the final database
+LIBERTY_GENERATOR = /* Timing model of iwf in functional mode at $$name, written by flow/abstract.tcl (make handoff) from the final database */
+# $(call generator_line,FILE,LINE): LINE first, in place of a tool's generated-by line
+generator_line = { echo "$(2)"; sed '1{/generated-by/d}' $(1); } > $(1).new && mv $(1).new $(1)
+
+HANDOFF_REPORTS = $(foreach report,clock_tree gray_bus,$(foreach corner,ss ff,$(CHECKS_BUILD)/$(report)_report_$(corner).txt))
+
 handoff: $(FLOW_BUILD)/final.def
+	@for report in $(HANDOFF_REPORTS); do \
+	  test -s $$report || { echo "handoff: FAIL: no $$report, run make own-checks on the final layout first"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	rm -f $(ORFS_RESULTS)/iwf.lef $(ORFS_RESULTS)/iwf_*.lib $(ORFS_RESULTS)/iwf_*.sdc
 	grep -v '^set_driving_cell' constraints/func.sdc > $(ORFS_RESULTS)/views_func.sdc
-	for corner in slow fast; do \
-	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
-	  test -s $(ORFS_RESULTS)/iwf_$$corner.lib || { echo "handoff: no timing model at $$corner"; exit 1; }; \
-	  cp $(ORFS_RESULTS)/iwf_$$corner.lib $(HANDOFF)/; \
+	for view in slow:SS typical:TT fast:FF; do \
+	  corner=$${view%:*}; name=$${view#*:}; lib=iwf_$${name,,}.lib; \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
+	  test -s $(ORFS_RESULTS)/$$lib || { echo "handoff: FAIL: no timing model at $$name"; exit 1; }; \
+	  cp $(ORFS_RESULTS)/$$lib $(HANDOFF)/; \
+	  $(call generator_line,$(HANDOFF)/$$lib,$(LIBERTY_GENERATOR)); \
 	done
 	for mode in func shift; do \
-	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode MODE=$$mode CORNERS=slow > /dev/null; \
-	  test -s $(ORFS_RESULTS)/iwf_$$mode.sdc || { echo "handoff: no constraints for $$mode"; exit 1; }; \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode MODE=$$mode \
+	    CORNERS='slow fast' > /dev/null; \
+	  test -s $(ORFS_RESULTS)/iwf_$$mode.sdc || { echo "handoff: FAIL: no constraints for $$mode"; exit 1; }; \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$${mode}_check MODE=$$mode \
+	    CORNERS='slow fast' CONSTRAINTS_CHECK=1 > /dev/null; \
+	  diff -q <(grep -v '^#' $(ORFS_RESULTS)/iwf_$${mode}_resolved.sdc) <(grep -v '^#' $(ORFS_RESULTS)/iwf_$${mode}_reread.sdc) \
+	    || { echo "handoff: FAIL: iwf_$$mode.sdc does not read back as constraints/$$mode.sdc"; exit 1; }; \
 	  cp $(ORFS_RESULTS)/iwf_$$mode.sdc $(HANDOFF)/; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/iwf.gds
+	test -s $(ORFS_RESULTS)/iwf.lef || { echo "handoff: FAIL: no abstract"; exit 1; }
 	cp $(ORFS_RESULTS)/iwf.lef $(HANDOFF)/iwf.lef
+	$(call generator_line,$(HANDOFF)/iwf.lef,$(LEF_GENERATOR))
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/iwf.gds
+	grep -o "LEF Cell '[^']*' ignored" $(ORFS_LOGS)/6_1_merge.log | cut -d"'" -f2 | sort > $(HANDOFF)/iwf_gds_empty_cells.txt
 	cp $(FLOW_BUILD)/final.v $(HANDOFF)/iwf.v
 	cp $(FLOW_BUILD)/final_max.spef $(HANDOFF)/iwf_max.spef
 	cp $(FLOW_BUILD)/final_min.spef $(HANDOFF)/iwf_min.spef
 	$(PYTHON) flow/pin_order.py $(FLOW_BUILD)/final.def $(HANDOFF)/iwf_pins.csv
-	@for report in clock_tree gray_bus; do \
-	  ls $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > /dev/null || \
-	    { echo "handoff: FAIL: run make $${report//_/-}-report on the final layout first"; exit 1; }; \
-	  cat $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > $(HANDOFF)/$$report.rpt; \
-	done
+	cat $(filter $(CHECKS_BUILD)/clock_tree%,$(HANDOFF_REPORTS)) > $(HANDOFF)/clock_tree.rpt
+	cat $(filter $(CHECKS_BUILD)/gray_bus%,$(HANDOFF_REPORTS)) > $(HANDOFF)/gray_bus.rpt
+	@echo "handoff: macros without layout in iwf.gds: $$(tr '\n' ' ' < $(HANDOFF)/iwf_gds_empty_cells.txt)"
 	@ls $(HANDOFF)
+
+# The committed views, copied from the last hand-off for a commit; the rebuilt check compares them
+VIEW_FILES = iwf.lef iwf_ss.lib iwf_tt.lib iwf_ff.lib iwf_pins.csv
+.PHONY: views
+views:
+	@for file in $(VIEW_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "views: FAIL: no $$file in $(HANDOFF), run make handoff"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
 
 # Picture of the routed layout
 route-picture: $(FLOW_BUILD)/routed.png
