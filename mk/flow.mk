@@ -219,15 +219,18 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1)
 
-# Every stage from the sources, the sign-off command on the final layout, the project's own checks on
-# it and the hand-off views. Each part runs however the one before it ended, and any failure fails.
+# Every stage from the sources, the project's own checks on the final layout, the hand-off views,
+# which the rebuilt check compares, and then the sign-off command. Each part runs however the one
+# before it ended, and any failure fails, so the hand-off does not run a failed final stage again.
+# SIGNOFF_FLAGS go to the sign-off command (--release, --record).
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_max.spef \
   CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(FLOW_BUILD)/final.v
 signoff:
-	$(MAKE) final
 	status=0; \
-	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff -o $(FLOW_BUILD)/final.def || status=1; \
+	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
