@@ -205,13 +205,44 @@ handoff: $(FLOW_BUILD)/final.def
 
 # The committed views, copied from the last hand-off for a commit; the rebuilt check compares them
 VIEW_FILES = iwf.lef iwf_ss.lib iwf_tt.lib iwf_ff.lib iwf_pins.csv
-.PHONY: views
+.PHONY: views views-compare
 views:
 	@for file in $(VIEW_FILES); do \
 	  test -s $(HANDOFF)/$$file || { echo "views: FAIL: no $$file in $(HANDOFF), run make handoff"; exit 1; }; \
 	done
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+
+# Timing models beside flat timing of the same layout (netlist, parasitics, functional constraints)
+# for a few ports of each interface, at SS and FF, in the hand-off folder
+COMPARE_THREADS ?= 4
+COMPARE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+compare_libs = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(COMPARE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(COMPARE_LIB_DIR)/$(macro).lib)
+views-compare:
+	@for file in iwf_ss.lib iwf_ff.lib iwf.v iwf_max.spef iwf_min.spef; do \
+	  test -s $(HANDOFF)/$$file || { echo "views-compare: FAIL: no $$file in $(HANDOFF), run make handoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/compare $(HANDOFF)/views_compare.txt && mkdir -p $(HANDOFF)/compare
+	for corner in ss ff; do \
+	  case $$corner in \
+	    ss) libs='$(strip $(call compare_libs,SS))'; spef=iwf_max.spef;; \
+	    ff) libs='$(strip $(call compare_libs,FF))'; spef=iwf_min.spef;; \
+	  esac; \
+	  for side in model flat; do \
+	    figures=$(HANDOFF)/compare/$${side}_$$corner.txt; \
+	    env COMPARE_SIDE=$$side COMPARE_LIBS="$$libs" COMPARE_MODEL=$(HANDOFF)/iwf_$$corner.lib \
+	      COMPARE_NETLIST=$(HANDOFF)/iwf.v COMPARE_SPEF=$(HANDOFF)/$$spef COMPARE_SDC=constraints/func.sdc \
+	      COMPARE_OUT=$$figures sta -no_init -no_splash -threads $(COMPARE_THREADS) -exit scripts/views_compare.tcl \
+	      > $${figures%.txt}.log 2>&1; \
+	    test -s $$figures || { grep -i error $${figures%.txt}.log | tail -5; echo "views-compare: FAIL: $$side at $$corner"; exit 1; }; \
+	  done; \
+	done
+	COMPARE_SIDE=table COMPARE_FIGURES="$(addprefix $(HANDOFF)/compare/,model_ss.txt flat_ss.txt model_ff.txt flat_ff.txt)" \
+	  COMPARE_OUT=$(HANDOFF)/views_compare.txt sta -no_init -no_splash -exit scripts/views_compare.tcl > $(HANDOFF)/compare/table.log 2>&1
+	@test -s $(HANDOFF)/views_compare.txt || { cat $(HANDOFF)/compare/table.log; echo "views-compare: FAIL: no table"; exit 1; }
+	@cat $(HANDOFF)/views_compare.txt
 
 # Picture of the routed layout
 route-picture: $(FLOW_BUILD)/routed.png
