@@ -21,6 +21,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views: the committed copies equal the ones that make handoff built from this layout
+[[rebuilt]]
+built = "$flow/handoff/iwf.lef"
+committed = "views/iwf.lef"
+
+[[rebuilt]]
+built = "$flow/handoff/iwf_ss.lib"
+committed = "views/iwf_ss.lib"
+
+[[rebuilt]]
+built = "$flow/handoff/iwf_tt.lib"
+committed = "views/iwf_tt.lib"
+
+[[rebuilt]]
+built = "$flow/handoff/iwf_ff.lib"
+committed = "views/iwf_ff.lib"
+
+[[rebuilt]]
+built = "$flow/handoff/iwf_pins.csv"
+committed = "views/iwf_pins.csv"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["macros/fakeram7_256x256.v"]
