@@ -97,7 +97,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 
 # Clock tree: SRAM clock pins off the tree, the tree, cfg_clk matched to the core trunk, SRAMs on
 # the register tree, constraints at the built tree and repair at both corners
-.PHONY: cts global-route route eco final handoff signoff route-picture
+.PHONY: cts global-route route eco final handoff signoff signoff-run route-picture
 CTS_INPUTS = $(STAMPS)/place.sum flow/route.mk flow/clock_prepare.tcl flow/clock_finish.tcl
 $(STAMPS)/cts.sum: | $(FLOW_BUILD)/placed.def
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
@@ -263,5 +263,9 @@ signoff:
 	$(MAKE) final || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff -o $(FLOW_BUILD)/final.def || status=1; \
-	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	exit $$status
+
+# The sign-off command alone, a target of its own so that make -n signoff only prints it
+signoff-run:
+	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
