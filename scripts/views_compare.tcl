@@ -1,11 +1,6 @@
-# Hand-off timing model against flat timing of the same layout, port by port, in OpenSTA (sta).
-# COMPARE_SIDE model: the Liberty model COMPARE_MODEL under a wrapper with ideal clocks at its pins,
-# driven by the same cell from COMPARE_LIBS.
-# COMPARE_SIDE flat: the netlist COMPARE_NETLIST with COMPARE_SPEF and COMPARE_SDC, on COMPARE_LIBS.
-# COMPARE_SIDE table: the figures files COMPARE_FIGURES side by side.
-# Each side writes its figures to COMPARE_OUT, in ps from the clock edge at the clock pin: setup
-# and hold of an input, and the latest and earliest clock-to-output of an output. Both sides take
-# them from the worst path without clock uncertainty, so that only the model's arcs differ.
+# Hand-off timing models beside flat timing of the same layout, for a few ports of each interface.
+# Figures are in ps from the clock edge at the block's clock pin, taken from the worst path without
+# clock uncertainty: setup and hold of an input, latest and earliest clock-to-output of an output.
 
 set ports {
   lane0_data[0]       rx_clk0
@@ -85,6 +80,7 @@ proc block_ports {netlist} {
 
 switch $::env(COMPARE_SIDE) {
   model {
+    # the model under a wrapper, with ideal clocks and the block's drivers and loads at its pins
     foreach lib $::env(COMPARE_LIBS) { read_liberty $lib }
     read_liberty $::env(COMPARE_MODEL)
     set declared [block_ports $::env(COMPARE_NETLIST)]
@@ -117,6 +113,7 @@ switch $::env(COMPARE_SIDE) {
     write_figures $ports
   }
   flat {
+    # the final netlist with its parasitics and the functional constraints
     foreach lib $::env(COMPARE_LIBS) { read_liberty $lib }
     read_verilog $::env(COMPARE_NETLIST)
     link_design iwf
@@ -128,6 +125,7 @@ switch $::env(COMPARE_SIDE) {
     write_figures $ports
   }
   table {
+    # both sides at both corners, one row a figure
     set figures {}
     foreach source $::env(COMPARE_FIGURES) {
       regexp {(flat|model)_(ss|ff)} [file tail $source] -> side corner
