@@ -1,100 +1,208 @@
 Nesosilicate-IWF integration notes
 ==================================
 
-The block ``iwf`` is one flat hard macro in ASAP7, a 3:2 rectangle with its long edges north and
-south. The four lane PHYs sit along its north edge, the Ethernet MAC and the downlink converter on the
-south, and the configuration bus and the timing unit on the west. The downlink bus runs straight
-through the block from south to north. What the ports carry is in the interface specification, and
-the function behind them in the specification.
+The block ``iwf`` is one flat hard macro in ASAP7, 474.12 x 317.52 um, a 3:2 rectangle with its long
+edges north and south. The four lane PHYs sit along its north edge, the Ethernet MAC and the downlink
+converter on the south, and the configuration bus and the timing unit on the west. The downlink bus
+runs straight through the block from south to north. What the ports carry is in the interface
+specification, and the function behind them in the specification. This note says what the chip must
+provide and what it may rely on.
 
-Ports
------
+Hand-off views
+--------------
 
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. Port
-delays count from the clock's mean arrival at the block's port registers, which are clocked within
-40 ps of that mean at SS and FF. The pin order file gives each pin's edge, layer and position.
+``make handoff`` builds every view from the final routed database into the ``handoff`` folder of the
+flow's build folder (``build/flow/handoff``). The abstract, the three timing models and the pin order
+are also kept in ``views/``, each with a first line that names its generator. ``make views`` copies
+them there from the last hand-off, and the sign-off command's rebuilt check holds the committed
+copies equal to the ones just built. The GDS, netlist and parasitics are build outputs only.
+
+===================== ============================ ==================================================
+view                  file                         how it is made
+===================== ============================ ==================================================
+layout                ``iwf.gds``                  the final DEF streamed out and merged with the
+                                                   standard cells' layouts
+abstract              ``iwf.lef`` (``views/``)     outline, signal pins on their layers, supply pins
+                                                   on the M7 straps, and obstructions over M1 to M7
+timing models         ``iwf_ss.lib``,              functional mode from the routed block with its
+                      ``iwf_tt.lib``,              parasitics, one session for each corner (SS 0.63 V
+                      ``iwf_ff.lib`` (``views/``)  100 C, TT 0.70 V 25 C, FF 0.77 V 0 C)
+netlist               ``iwf.v``                    final netlist with scan chains and SRAM instances
+parasitics            ``iwf_max.spef``,            the extraction of the final layout, named by
+                      ``iwf_min.spef``             corner
+constraints           ``iwf_func.sdc``,            each mode's constraints with their comments, and
+                      ``iwf_shift.sdc``            each clock's mean arrival resolved to a register
+                                                   clock pin of this layout
+pin order             ``iwf_pins.csv`` (``views/``) every signal pin with its interface, edge, layer
+                                                   and position, from the final DEF
+reports               ``clock_tree.rpt``,          the project's clock-tree and Gray-bus reports at
+                      ``gray_bus.rpt``             SS and FF
+===================== ============================ ==================================================
+
+What the views leave out:
+
+* The kit has no layout for any of the four memory macros (``fakeram7_256x256``,
+  ``fakeram_256x128``, ``fakeregfile_128x64`` and ``fakeregfile_64x64``). Their 22 instances are empty
+  cells in ``iwf.gds``, and ``iwf_gds_empty_cells.txt`` lists them. The chip must merge the memories'
+  own layouts before DRC and LVS.
+* The memories' timing views are typical only, and serve at every corner. Every timing figure that
+  passes through an SRAM or register file, in the models and in sign-off, is therefore an estimate,
+  and the constraints derate those macros by 10% in place of 5%.
+* The kit has one set of extraction rules, so both SPEF files hold the same extraction, and the TT
+  model uses it too.
+* The models are written without the ports' driving cell, which would otherwise count into every
+  arc, and with no source latency at the clock pins. The chip adds its own drivers and clock latency.
+  The models leave out path exceptions that name ``-through`` or ``-to`` points, so they can be
+  slightly tighter than the block's own timing.
+* The models cover the functional mode only. Scan shift is timed at the chip from the netlist, the
+  parasitics and ``iwf_shift.sdc``.
+* The models' clock-to-output arcs carry no on-chip variation. The chip must derate the block's
+  cell delays as it derates any cell's, 5% at sign-off.
+
+``make views-compare`` sets a few ports of each interface in the SS and FF models beside flat timing
+of the same layout (netlist, parasitics and the functional constraints), and writes the table
+(``views_compare.txt``) into the hand-off folder. On the layout of the run Frozen RTL from a clean
+start to the whole sign-off, the setup and hold of the 10 compared inputs agree with flat timing
+within 7 ps at SS and FF. The latest clock-to-output of the 6 compared outputs reads 15 to 31 ps
+early and the earliest 14 to 28 ps late, which is the 5% derate that the arcs leave out:
+
+=================== ============ ============ ============ ============
+output (ps)         model SS     flat SS      model FF     flat FF
+=================== ============ ============ ============ ============
+``m_axis_tvalid``   526 to 661   504 to 692   329 to 414   315 to 434
+``s_axil_rdata[0]`` 546 to 586   519 to 615   340 to 359   323 to 377
+``dl_out[0]``       575 to 611   547 to 642   385 to 410   366 to 431
+=================== ============ ============ ============ ============
+
+Clocks at the boundary
+----------------------
+
+============== ============== ============ =========================================================
+clock          frequency      source       what the chip provides
+============== ============== ============ =========================================================
+``core_clk``   1.0625 GHz     gateway PLL  main clock
+``cfg_clk``    531.25 MHz     same PLL     synchronous 2:1, each rising edge aligned with a
+                                           ``core_clk`` rising edge at the pins
+``rx_clk0..3`` 368.64 MHz     lane PHY     the clock on which that lane's PHY launches its data,
+                                           asynchronous to all others
+============== ============== ============ =========================================================
+
+In scan shift every clock pin is driven at 250 MHz, with ``scan_en`` and ``test_mode`` at 1.
+
+Inside the block every ``core_clk`` and ``cfg_clk`` sink lies in one 80 ps window at SS and FF, and
+the insertion delay is at most 350 ps for ``core_clk`` and for each ``rx_clk``. That window assumes
+aligned edges at the two pins, so any phase error between them adds to the skew directly. The chip
+should route the two clocks to the block as a matched pair and carry any residual error in its own
+budget. The timing models give the insertion at each clock pin (``min_clock_tree_path`` and
+``max_clock_tree_path``), so that the chip can balance its own tree against it.
+
+The ``rx_clk`` domains may run up to 20 ppm off nominal, which the elastic buffers absorb. A lane
+whose clock stops does not halt the others, because its carriers are untracked once they lag by more
+than ``LAG_LIMIT`` samples.
+
+Ports and budgets
+-----------------
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. A
+budget is the delay outside the block, counted either from the clock edge at the block's clock pin
+or from the clock's mean arrival at the block's registers. The lane inputs count from the pin,
+because the PHY launches on the clock that it drives into the block. Every other port counts from
+the mean arrival, and its registers are clocked within 40 ps of that mean at SS and FF. Seen from
+the clock pin, such a budget moves later by the clock's mean insertion delay. The timing models
+already contain this, so a chip timed with them needs no correction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 40 10 20
+   :widths: 14 16 30 10 18 12
 
    * - interface
      - edge
      - ports
      - clock
-     - budget at the pins
+     - ``func`` budget (max, min)
+     - counted from
    * - lanes
      - north, each lane above its rings
      - ``laneL_data[63:0]``, ``laneL_header[1:0]``, ``laneL_valid``, ``rx_clkL`` (``L`` = 0 to 3)
      - ``rx_clkL``
-     - valid from 150 ps to 1,100 ps after the ``rx_clkL`` edge
+     - in 1,100 ps, 150 ps
+     - ``rx_clkL`` pin edge
    * - eCPRI out
      - south, east part
      - ``m_axis_tdata[127:0]``, ``m_axis_tkeep[15:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
        ``m_axis_tready``
      - ``core_clk``
-     - out 420 ps, ``tready`` in 420 ps
+     - out 420 ps, 0; ``tready`` in 420 ps, 0
+     - mean arrival
    * - pass-through
      - ``dl_in`` south, ``dl_out`` north
      - ``dl_in[263:0]``, ``dl_out[263:0]``
      - ``core_clk``
-     - 330 ps in and out
+     - in and out 330 ps, 0
+     - mean arrival
    * - configuration
      - west
      - ``s_axil_*`` (AXI4-Lite, 32-bit), ``irq``
      - ``cfg_clk``
-     - 1,030 ps in and out
+     - in and out 1,030 ps, 0
+     - mean arrival
    * - timing unit
      - west
      - ``tu_frame_pulse``, ``tu_frame_number[9:0]``
      - ``core_clk``
-     - 470 ps in
+     - in 470 ps, 0
+     - mean arrival
    * - clocks
      - south edge centre
      - ``core_clk`` and ``cfg_clk``, side by side
+     -
      -
      -
    * - resets
      - west
      - ``core_rst_n``, ``cfg_rst_n``, ``rx_rst_n0..3``
      - none
-     - asynchronous
+     - asynchronous, see below
+     -
    * - test
      - east
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - chain's clock
-     - 40% of the period
+     - 40% of that clock's period
+     - mean arrival
    * - supplies
      - M7 top straps
      - ``VDD``, ``VSS``
      -
      -
+     -
+
+In shift mode every port, the lanes included, has 40% of the 4,000 ps period (1,600 ps) in and out,
+counted from the mean arrival of its own clock. The lane resets count from ``core_clk`` there,
+since the core's copy of each lane reset has the later tree. The scan chains are 0 to 10 on
+``core_clk``, 11 on ``cfg_clk`` and 12 to 15 on ``rx_clk0..3``, and in functional mode their ports
+take 40% of that clock's period (376, 753 and 1,085 ps).
+
+Each reset input has one ``core_clk`` period (941 ps) from the pin to every synchronizer, with no
+removal check. From ``core_rst_n`` to the ``m_axis`` outputs and from ``cfg_rst_n`` to the
+``s_axil`` outputs and ``irq`` the bound is one period of the domain plus the output budget, since
+a reset closes the handshakes at once.
 
 ``dl_in`` and ``dl_out`` occupy the same x range on the south and north edges, over the ring columns
 of lane groups 0 and 1, so the downlink converter and its receiver should line up with it.
 
-Clocks
-------
+Pins and routing layers
+-----------------------
 
-============== ============== ============ =========================================================
-clock          frequency      source       relation
-============== ============== ============ =========================================================
-``core_clk``   1.0625 GHz     gateway PLL  main clock
-``cfg_clk``    531.25 MHz     same PLL     synchronous 2:1, each rising edge aligned with a
-                                           ``core_clk`` rising edge at the pins
-``rx_clk0..3`` 368.64 MHz     lane CDR     the clock on which the PHY launches that lane's data,
-                                           asynchronous to all others
-============== ============== ============ =========================================================
+Signals and clocks are routed on M2 to M7, and M1 carries only the cells' own wiring and the rails.
+The abstract obstructs M1 to M7 over the whole outline, with the pins lying on those layers. M8 and
+M9 are left free for the chip, which reaches the supply pins on the M7 straps from M8.
 
-Inside the block every ``core_clk`` and ``cfg_clk`` sink lies in one 80 ps window at SS and FF, and
-the insertion delay is at most 350 ps for ``core_clk`` and for each ``rx_clk``. That window assumes
-aligned edges at the two pins, so any phase error between them adds to the skew directly. The chip
-should route the two clocks to the block as a matched pair and carry any residual error in its own
-budget.
-
-The ``rx_clk`` domains may run up to 20 ppm off nominal, which the elastic buffers absorb. A lane
-whose clock stops does not halt the others, because its carriers are untracked once they lag by more
-than ``LAG_LIMIT`` samples.
+The signal pins are on M5 along the north and south edges and on M4 along the west and east
+edges. The committed pin order (``views/iwf_pins.csv``) lists each pin with its interface group
+(``lane0`` to ``lane3``, ``m_axis``, ``s_axil``, ``tu``, ``dl_in``, ``dl_out``, ``clock``, ``reset`` and
+``test``), direction, edge, layer and position in um. The rows run edge by edge (north, east, south,
+west), and along each edge from west to east or from south to north.
 
 Resets
 ------
@@ -102,10 +210,15 @@ Resets
 Each reset is active low and may be asserted at any time, with no relation to its clock. The block
 releases it through a synchronizer in its own domain, so the chip needs no synchronizer of its own.
 The port handshakes (``s_axil_*ready``, ``m_axis_tvalid``) fall at once when a reset is asserted, and
-rise four clock edges after it is released. Every other register takes its reset synchronously, so
-a domain's clock must be running for the reset to act. A lane reset therefore reaches the lane's
-receive side only while its CDR clock runs, although the core side drops the lane within a few
-``core_clk`` cycles.
+rise four clock edges after it is released. Every other register takes its reset synchronously,
+three edges after assertion, so a domain's clock must be running for the reset to act.
+
+The chip must hold each reset low for at least four cycles of every running clock that it reaches:
+``core_rst_n`` reaches ``core_clk`` and every ``rx_clk``, ``cfg_rst_n`` reaches ``cfg_clk`` and
+``core_clk``, and ``rx_rst_nL`` reaches ``rx_clkL`` and ``core_clk``. No order is required between
+the domains. At power-up, assert every reset with the clocks running and release them in any order.
+The core side of a lane reset acts even while that lane's clock is stopped, and a lane whose clock
+stays stopped shows no lock after the release.
 
 =============== ======================================================================================
 reset           what it does alone
@@ -114,12 +227,12 @@ reset           what it does alone
                 carriers. They rejoin at the first symbol after the lane has locked and chosen its
                 frame again.
 ``core_rst_n``  Empties every elastic buffer, clears the scheduler, the FFT, the output and every
-                counter. ``m_axis_tvalid`` falls at once, so a packet in flight is cut. The timing
-                unit's frame and position are kept, and carriers rejoin within a symbol of release.
-                ``dl_out`` is not disturbed.
+                counter, and every lane locks again after the release. ``m_axis_tvalid`` falls at
+                once, so a packet in flight is cut. The timing unit's frame and position are kept,
+                and carriers rejoin within a symbol of release. ``dl_out`` is not disturbed.
 ``cfg_rst_n``   Returns every register to its default, which disables every lane and carrier, and
-                clears the timing unit until its next pulse. The packet in flight finishes and the
-                output stops at the packet boundary.
+                clears the timing unit until its next pulse. The symbol already complete is sent and
+                the output stops at its end, so no packet is cut.
 =============== ======================================================================================
 
 The MAC's receiver must share ``core_rst_n``. AXI4-Stream needs ``tvalid`` low in reset, so a packet
@@ -135,12 +248,18 @@ Lane PHY timing
 
 Each lane delivers one 64B/66B-decoded word per ``rx_clkL`` cycle, in the format given in the
 specification (CPRI lane format). Data must be valid at the block's pins from 150 ps to 1,100 ps after
-the ``rx_clkL`` edge at the pin. The PHY launches on the clock that it drives into the block, so data
-can change 150 ps after the edge at the pin while the capturing flops see that edge only after the
-tree's insertion delay. The block meets hold for this itself. Its constraints check the lane inputs a
-second time against the edge at the port with the tree propagated, and the router adds delay on the
+the ``rx_clkL`` edge at the pin. The capturing flops see that edge only after the lane tree's
+insertion delay, and the block meets hold for this itself, with delay that the router added on the
 inputs where needed. The chip must keep the clock and data wiring from the PHY to the pins matched
 well enough that the 150 ps minimum still holds at the pins.
+
+Pass-through
+------------
+
+``dl_out`` is ``dl_in`` delayed by exactly two ``core_clk`` cycles at all times, in reset and out
+of it. Its registers have no reset, so ``dl_out`` is unknown after power-up until ``dl_in`` has been
+driven for two ``core_clk`` edges. The two registers sit in the middle of the block, under the
+corridor that carries the bus over the rings, and the downlink path must count both cycles.
 
 Timing unit
 -----------
@@ -172,20 +291,16 @@ against the 4,096 in which the FFT makes them, so it stalls the FFT by up to abo
 symbol. That is within the slack, but it leaves only about 700 cycles for pause frames and other
 stalls.
 
-Pass-through
-------------
-
-``dl_out`` is ``dl_in`` delayed by exactly two ``core_clk`` cycles at all times, in reset and out
-of it. Its registers have no reset, so ``dl_out`` is unknown after power-up until ``dl_in`` has been
-driven for two ``core_clk`` edges. The two registers sit in the middle of the block, under the
-corridor that carries the bus over the rings, and the downlink path must count both cycles.
-
 Constraints by mode
 -------------------
 
 The block is signed off in two modes, ``func`` and ``shift``, each with its own SDC. Both are timed
 at the slow corner (SS, 0.63 V, 100 C, maximum RC) and the fast corner (FF, 0.77 V, 0 C, minimum RC)
-with 5% on-chip variation on cells and wires.
+with 5% on-chip variation on cells and wires. The hand-off SDC of each mode is the committed file
+with its comments, which give the reason for every exception. Only the mean clock arrival, which the
+block's own files take from the sign-off command's timing helper, is replaced by the register clock
+pin of this layout that stands for it, and ``make handoff`` checks that the file reads back to the
+same constraints.
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +320,14 @@ with 5% on-chip variation on cells and wires.
      - ``test_mode`` and ``scan_en`` at 1, so the reset synchronizers pass their input and the clock
        gates are open through their test pin
    * - port delays
-     - as in the port table, and a second hold check of the lane inputs against the ``rx_clk`` edge
-       at the port. Each scan chain stays in one domain, and its ports take 40% of that clock's
-       period.
+     - as in the port table
      - 40% of the period on every port
    * - crossings
      - ``set_max_delay -ignore_clock_latency`` and a false hold path on each crossing, never a clock
        group. The crossings are the Gray pointers (700 ps), the elastic buffer data, the settings
        into the lanes, lane status and the reset inputs.
      - the same bounds and false hold paths as in ``func``, since the lane clocks stay
-       asynchronous to ``core_clk`` while they shift; the lane reset inputs count from
-       ``core_clk``, whose copy of each lane reset is the later tree
+       asynchronous to ``core_clk`` while they shift
    * - ``cfg_clk`` and ``core_clk``
      - timed as synchronous, with no exception
      - as every other clock
@@ -223,42 +335,18 @@ with 5% on-chip variation on cells and wires.
      - ``BUFx4_ASAP7_75t_R`` and 10 fF on every port
      - the same
 
-The SRAMs and register files have typical-only timing views, so they are derated by 10% instead of
-5%, and figures that depend on them are estimates.
+Power and IR drop
+-----------------
 
-Hand-off views
---------------
+At TT with the testbench's sustained workload the block takes 279.6 mW, and the static drop inside
+the block is 1.31% on VDD and 1.33% on VSS (run record Frozen RTL from a clean start to the whole
+sign-off). The SRAM power in that analysis is the specification's: 5 mW for each 256x256 SRAM, 3 mW
+for each 256x128 and 2 mW for each register file, 94 mW in all. Since the memories' views are
+typical only, the power figure is an estimate.
 
-``make handoff`` builds every view from the final routed database into ``build/handoff/``. The
-views are build outputs and are not kept in the repository.
-
-==================== ========================== ======================================================
-view                 file                       content
-==================== ========================== ======================================================
-layout               ``iwf.gds``                the block merged with the standard cells. The kit's
-                                                SRAMs have no layout, so they are empty cells
-abstract             ``iwf.lef``                outline, pins on their layers, supply pins on the M7
-                                                straps, obstructions over the rest
-timing model         ``iwf_slow.lib``,          ``func`` mode from the routed block with its
-                     ``iwf_fast.lib``           parasitics, one per corner
-netlist              ``iwf.v``                  final netlist with scan chains and SRAM instances
-parasitics           ``iwf_max.spef``,          the kit has one set of extraction rules, so both
-                     ``iwf_min.spef``           files hold the same extraction, named by corner
-constraints          ``iwf_func.sdc``,          one per mode, as above
-                     ``iwf_shift.sdc``
-pin order            ``iwf_pins.csv``           every pin with its edge, layer and position
-reports              ``clock_tree.rpt``,        clock-tree and Gray-bus reports at SS and FF
-                     ``gray_bus.rpt``
-==================== ========================== ======================================================
-
-IR drop
--------
-
-The specification allows a static drop of 3% on each rail, measured inside the block from its
-supply pins on the M7 straps to every cell and SRAM pin. It is analysed at the workload's power, with
-5 mW for each 256x256 SRAM, 3 mW for each 256x128 and 2 mW for each regfile (94 mW of SRAM in all).
-
-In the chip the drops of the levels add, since a cell in the block sees the chip grid's drop up to
-the block's pins plus the block's own. The 3% is the block's share. The chip must budget its own
-grid's drop to these pins on top of it, at the block's current from the sign-off power figure. For
-example, a chip that allows 5% at every cell has 2% left for its grid up to the block's pins.
+The specification allows a static drop of 3% on each rail, measured inside the block from its supply
+pins on the M7 straps to every cell and SRAM pin, and the block takes that whole 3%. In the chip the
+drops of the levels add, since a cell in the block sees the chip grid's drop up to the block's pins
+plus the block's own. The chip must budget its own grid's drop to these pins on top, at the block's
+current from the power figure above. For example, a chip that allows 5% at every cell has 2% left
+for its grid up to the block's pins.

@@ -105,7 +105,10 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement with their checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` on the placed layout |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the whole `signoff run` (3 hours 9 minutes on 12 cores in run `10-frozen-rtl`), the project's own checks and the hand-off views |
+| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (3 hours 9 minutes on 12 cores in run `10-frozen-rtl`); `SIGNOFF_FLAGS='--release --record'` for a release |
+| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
+| `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
+| `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
 | `make cases` | regenerates the expected packets from the reference model |
 
 Build results go to `build/`, which is best a link to a folder outside the checkout.
