@@ -97,7 +97,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 
 # Clock tree: SRAM clock pins off the tree, the tree, cfg_clk matched to the core trunk, SRAMs on
 # the register tree, constraints at the built tree and repair at both corners
-.PHONY: cts global-route route eco final handoff signoff route-picture
+.PHONY: cts global-route route eco final handoff signoff signoff-run route-picture
 CTS_INPUTS = $(STAMPS)/place.sum flow/route.mk flow/clock_prepare.tcl flow/clock_finish.tcl
 $(STAMPS)/cts.sum: | $(FLOW_BUILD)/placed.def
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
@@ -154,33 +154,95 @@ $(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
 final: $(FLOW_BUILD)/final.def
 
 # Hand-off views from the final database: timing models one corner a session, so that the fast view
-# keeps its own clock-to-output, and each mode's constraints against the built tree
-HANDOFF = $(CURDIR)/build/handoff
+# keeps its own clock-to-output, and each mode's constraints against the built tree. The views that
+# are committed get a first line that names their generator in place of the tool's own.
+HANDOFF ?= $(FLOW_BUILD)/handoff
+ORFS_VIEWS = $(subst flow/config.mk,flow/views.mk,$(ORFS))
+LEF_GENERATOR = \# Abstract of iwf, written by flow/abstract.tcl (make handoff) from the final database
+LIBERTY_GENERATOR = /* Timing model of iwf in functional mode at $$name, written by flow/abstract.tcl (make handoff) from the final database */
+# $(call generator_line,FILE,LINE): LINE first, in place of a tool's generated-by line
+generator_line = { echo "$(2)"; sed '1{/generated-by/d}' $(1); } > $(1).new && mv $(1).new $(1)
+
+HANDOFF_REPORTS = $(foreach report,clock_tree gray_bus,$(foreach corner,ss ff,$(CHECKS_BUILD)/$(report)_report_$(corner).txt))
+
 handoff: $(FLOW_BUILD)/final.def
+	@for report in $(HANDOFF_REPORTS); do \
+	  test -s $$report || { echo "handoff: FAIL: no $$report, run make own-checks on the final layout first"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	rm -f $(ORFS_RESULTS)/iwf.lef $(ORFS_RESULTS)/iwf_*.lib $(ORFS_RESULTS)/iwf_*.sdc
 	grep -v '^set_driving_cell' constraints/func.sdc > $(ORFS_RESULTS)/views_func.sdc
-	for corner in slow fast; do \
-	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
-	  test -s $(ORFS_RESULTS)/iwf_$$corner.lib || { echo "handoff: no timing model at $$corner"; exit 1; }; \
-	  cp $(ORFS_RESULTS)/iwf_$$corner.lib $(HANDOFF)/; \
+	for view in slow:SS typical:TT fast:FF; do \
+	  corner=$${view%:*}; name=$${view#*:}; lib=iwf_$${name,,}.lib; \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
+	  test -s $(ORFS_RESULTS)/$$lib || { echo "handoff: FAIL: no timing model at $$name"; exit 1; }; \
+	  cp $(ORFS_RESULTS)/$$lib $(HANDOFF)/; \
+	  $(call generator_line,$(HANDOFF)/$$lib,$(LIBERTY_GENERATOR)); \
 	done
 	for mode in func shift; do \
-	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode MODE=$$mode CORNERS=slow > /dev/null; \
-	  test -s $(ORFS_RESULTS)/iwf_$$mode.sdc || { echo "handoff: no constraints for $$mode"; exit 1; }; \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$$mode MODE=$$mode \
+	    CORNERS='slow fast' > /dev/null; \
+	  test -s $(ORFS_RESULTS)/iwf_$$mode.sdc || { echo "handoff: FAIL: no constraints for $$mode"; exit 1; }; \
+	  $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=constraints_$${mode}_check MODE=$$mode \
+	    CORNERS='slow fast' CONSTRAINTS_CHECK=1 > /dev/null; \
+	  diff -q <(grep -v '^#' $(ORFS_RESULTS)/iwf_$${mode}_resolved.sdc) <(grep -v '^#' $(ORFS_RESULTS)/iwf_$${mode}_reread.sdc) \
+	    || { echo "handoff: FAIL: iwf_$$mode.sdc does not read back as constraints/$$mode.sdc"; exit 1; }; \
 	  cp $(ORFS_RESULTS)/iwf_$$mode.sdc $(HANDOFF)/; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/iwf.gds
+	test -s $(ORFS_RESULTS)/iwf.lef || { echo "handoff: FAIL: no abstract"; exit 1; }
 	cp $(ORFS_RESULTS)/iwf.lef $(HANDOFF)/iwf.lef
+	$(call generator_line,$(HANDOFF)/iwf.lef,$(LEF_GENERATOR))
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/iwf.gds
+	grep -o "LEF Cell '[^']*' ignored" $(ORFS_LOGS)/6_1_merge.log | cut -d"'" -f2 | sort > $(HANDOFF)/iwf_gds_empty_cells.txt
 	cp $(FLOW_BUILD)/final.v $(HANDOFF)/iwf.v
 	cp $(FLOW_BUILD)/final_max.spef $(HANDOFF)/iwf_max.spef
 	cp $(FLOW_BUILD)/final_min.spef $(HANDOFF)/iwf_min.spef
 	$(PYTHON) flow/pin_order.py $(FLOW_BUILD)/final.def $(HANDOFF)/iwf_pins.csv
-	@for report in clock_tree gray_bus; do \
-	  ls $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > /dev/null || \
-	    { echo "handoff: FAIL: run make $${report//_/-}-report on the final layout first"; exit 1; }; \
-	  cat $(CHECKS_BUILD)/$${report}_report_ss.txt $(CHECKS_BUILD)/$${report}_report_ff.txt > $(HANDOFF)/$$report.rpt; \
-	done
+	cat $(filter $(CHECKS_BUILD)/clock_tree%,$(HANDOFF_REPORTS)) > $(HANDOFF)/clock_tree.rpt
+	cat $(filter $(CHECKS_BUILD)/gray_bus%,$(HANDOFF_REPORTS)) > $(HANDOFF)/gray_bus.rpt
+	@echo "handoff: macros without layout in iwf.gds: $$(tr '\n' ' ' < $(HANDOFF)/iwf_gds_empty_cells.txt)"
 	@ls $(HANDOFF)
+
+# The committed views, copied from the last hand-off for a commit; the rebuilt check compares them
+VIEW_FILES = iwf.lef iwf_ss.lib iwf_tt.lib iwf_ff.lib iwf_pins.csv
+.PHONY: views views-compare
+views:
+	@for file in $(VIEW_FILES); do \
+	  test -s $(HANDOFF)/$$file || { echo "views: FAIL: no $$file in $(HANDOFF), run make handoff"; exit 1; }; \
+	done
+	mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+
+# Timing models beside flat timing of the same layout (netlist, parasitics, functional constraints)
+# for a few ports of each interface, at SS and FF, in the hand-off folder
+COMPARE_THREADS ?= 4
+COMPARE_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+compare_libs = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(COMPARE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_2*.lib*)))) \
+  $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(COMPARE_LIB_DIR)/$(macro).lib)
+views-compare:
+	@for file in iwf_ss.lib iwf_ff.lib iwf.v iwf_max.spef iwf_min.spef; do \
+	  test -s $(HANDOFF)/$$file || { echo "views-compare: FAIL: no $$file in $(HANDOFF), run make handoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/compare $(HANDOFF)/views_compare.txt && mkdir -p $(HANDOFF)/compare
+	for corner in ss ff; do \
+	  case $$corner in \
+	    ss) libs='$(strip $(call compare_libs,SS))'; spef=iwf_max.spef;; \
+	    ff) libs='$(strip $(call compare_libs,FF))'; spef=iwf_min.spef;; \
+	  esac; \
+	  for side in model flat; do \
+	    figures=$(HANDOFF)/compare/$${side}_$$corner.txt; \
+	    env COMPARE_SIDE=$$side COMPARE_LIBS="$$libs" COMPARE_MODEL=$(HANDOFF)/iwf_$$corner.lib \
+	      COMPARE_NETLIST=$(HANDOFF)/iwf.v COMPARE_SPEF=$(HANDOFF)/$$spef COMPARE_SDC=constraints/func.sdc \
+	      COMPARE_OUT=$$figures sta -no_init -no_splash -threads $(COMPARE_THREADS) -exit scripts/views_compare.tcl \
+	      > $${figures%.txt}.log 2>&1; \
+	    test -s $$figures || { grep -i error $${figures%.txt}.log | tail -5; echo "views-compare: FAIL: $$side at $$corner"; exit 1; }; \
+	  done; \
+	done
+	COMPARE_SIDE=table COMPARE_FIGURES="$(addprefix $(HANDOFF)/compare/,model_ss.txt flat_ss.txt model_ff.txt flat_ff.txt)" \
+	  COMPARE_OUT=$(HANDOFF)/views_compare.txt sta -no_init -no_splash -exit scripts/views_compare.tcl > $(HANDOFF)/compare/table.log 2>&1
+	@test -s $(HANDOFF)/views_compare.txt || { cat $(HANDOFF)/compare/table.log; echo "views-compare: FAIL: no table"; exit 1; }
+	@cat $(HANDOFF)/views_compare.txt
 
 # Picture of the routed layout
 route-picture: $(FLOW_BUILD)/routed.png
@@ -188,15 +250,22 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1)
 
-# Every stage from the sources, the sign-off command on the final layout, the project's own checks on
-# it and the hand-off views. Each part runs however the one before it ended, and any failure fails.
+# Every stage from the sources, the project's own checks on the final layout, the hand-off views,
+# which the rebuilt check compares, and then the sign-off command. Each part runs however the one
+# before it ended, and any failure fails, so the hand-off does not run a failed final stage again.
+# SIGNOFF_FLAGS go to the sign-off command (--release, --record).
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_max.spef \
   CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(FLOW_BUILD)/final.v
 signoff:
-	$(MAKE) final
 	status=0; \
-	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff -o $(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	exit $$status
+
+# The sign-off command alone, a target of its own so that make -n signoff only prints it
+signoff-run:
+	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
