@@ -202,6 +202,7 @@ proc balance_cfg_clock {} {
 
 hang_sram_clocks
 balance_cfg_clock
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1

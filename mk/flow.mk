@@ -98,7 +98,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def flow/picture.tcl
 # Clock tree: SRAM clock pins off the tree, the tree, cfg_clk matched to the core trunk, SRAMs on
 # the register tree, constraints at the built tree and repair at both corners
 .PHONY: cts global-route route eco final handoff signoff signoff-run route-picture
-CTS_INPUTS = $(STAMPS)/place.sum flow/route.mk flow/clock_prepare.tcl flow/clock_finish.tcl
+CTS_INPUTS = $(STAMPS)/place.sum flow/route.mk flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_leaf_order.tcl
 $(STAMPS)/cts.sum: | $(FLOW_BUILD)/placed.def
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(FLOW_BUILD)/cts.def: $(STAMPS)/cts.sum
