@@ -39,6 +39,13 @@ used subcarriers            792 (66 PRBs)             bins 628 to 1023, then 0 t
 ring                        2,048 samples (16.7 us)   256 words of 8 samples
 =========================== ========================= ==========================================
 
+The block synthesizes to about 170,000 cells at 16 carriers (169,927 cells and 46,233 registers for
+the frozen RTL), and sign-off allows twice that. The count is set by the FFT's flops at their
+width and by the kit's flops, which have only an inverted output. Each register therefore carries an
+inverter, because register polarity is kept for the equivalence checks, and most carry an enable
+multiplexer. The carriers add little, so at 12 carriers the count would still be near 150,000. The
+plan's 50,000 cells assumed flops with a true output.
+
 Clocks and resets
 -----------------
 
