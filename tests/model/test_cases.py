@@ -66,5 +66,43 @@ class ExpectedPacketsTest(unittest.TestCase):
         self.assertEqual(self.lines, gen_cases.expected_lines())
 
 
+class FrameEndPacketsTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.lines = gen_cases.FRAME_END_OUTPUT.read_text().splitlines()
+
+    def test_headers(self):
+        self.assertIn("model/gen_cases.py", self.lines[0])
+        self.assertEqual(len(self.lines), 1 + 16 * LINES_PER_PACKET)
+        for carrier in range(16):
+            first = 1 + carrier * LINES_PER_PACKET
+            data, tail = packet_bytes(self.lines[first:first + LINES_PER_PACKET])
+            self.assertEqual(tail, bytes(8))
+            fields = packet.decode(data)
+            self.assertEqual((fields.frame_id, fields.subframe_id, fields.slot_id, fields.symbol_id),
+                             (255, 9, 7, 13))
+            self.assertEqual(fields.eaxc_id, carrier)
+
+    def test_payload_is_transform_of_window(self):
+        # The window is the last 1,024 samples before the index wraps to frame 0.
+        modulus = 1024 * 1228800
+        for carrier in (0, 9, 15):
+            real, imag = stimulus.samples(carrier, np.arange(modulus - 1024, modulus))
+            reference = np.fft.fft(real + 1j * imag) / 32
+            reference = np.concatenate([reference[628:], reference[:396]])
+            first = 1 + carrier * LINES_PER_PACKET
+            data, _ = packet_bytes(self.lines[first:first + LINES_PER_PACKET])
+            fields = packet.decode(data)
+            values = [m << e for e, prb in zip(fields.exponents, fields.mantissas) for m in prb]
+            received = np.array(values[0::2]) + 1j * np.array(values[1::2])
+            error = received - reference
+            sqnr = 10 * np.log10(np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
+            self.assertGreater(sqnr, 30.0, f"carrier {carrier}")
+
+    def test_file_matches_generator(self):
+        self.assertEqual(self.lines, gen_cases.frame_end_lines())
+
+
 if __name__ == "__main__":
     unittest.main()
