@@ -109,12 +109,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/packets/expected.hex"
+      "tests/cases/packets/expected.hex",
+      "tests/cases/packets/frame_end.hex"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=alignment",
+      "+test=frame_end",
       "+test=offsets",
       "+test=reset_rx",
       "+test=reset_core",
