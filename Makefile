@@ -14,6 +14,7 @@ all: ci
 
 include mk/flow.mk
 include mk/checks.mk
+include mk/unit.mk
 
 # Every landing: the model and its cases, the sign-off command on the sources, and the flow
 # through placement with its checks, equivalence and the early sign-off
