@@ -58,4 +58,4 @@ empty :=
 space := $(empty) $(empty)
 
 # $(call four_state_sim,FILE_LIST,TOP): a four-state run of the simulator
-four_state_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1
+four_state_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads 4
