@@ -74,7 +74,8 @@ Plan review
      - Every sample carries an air index across frames (frame number times 1,228,800, plus
        position, minus ``LANE_OFFSET``), indices are compared by their signed difference, and the
        timestamp comes from the symbol's own index.
-     - ``alignment`` (its symbols straddle a frame boundary) and the scheduler unit bench
+     - ``alignment`` (its symbols straddle a frame boundary), ``frame_end`` (the last symbol of
+       frame 1023 and symbols 0 and 1 of frame 0) and the scheduler unit bench
    * - R6
      - The period budget counted no flop. A scan flop at SS takes about 100 to 125 ps from clock to
        output and 25 to 40 ps of setup, so 941 ps leaves about 720 ps of logic and wire between

@@ -20,10 +20,13 @@ random data. The timing unit's pulse marks the start of frame 0 at 3.6 us, on a 
 with ``tu_frame_number`` 0 and held there. The streams start at air index -384, so every lane locks
 while it still delivers frame 1023, and the late ones still do when symbol 0 is written. In the
 offsets run the pulse names frame 9 instead. The streams stay those of frame 0, so only ``frameId``
-changes in the packets.
+changes in the packets. In the frame_end run the fibres are 10 to 12.5 us long and the streams
+start at air index -2,048, so the last symbol of frame 1023 reaches the block only after the pulse.
 
 The expected packets of symbols 0 to 7 of frame 0, all sixteen carriers, come from the reference
-model (``make cases``), so no run goes past symbol 7. The monitor on ``m_axis`` finds each packet's
+model (``make cases``), so no run goes past symbol 7. The same command writes the packets of the
+last symbol of frame 1023 (subframe 9, slot 7, symbol 13), which the monitor expects before symbol
+0 and holds as never sent in every other run. The monitor on ``m_axis`` finds each packet's
 slot from its eAxC ID, frame, subframe, slot and symbol fields, and compares every byte against the
 reference. The MAC addresses and the eAxC ID are taken from the registers as the run wrote them,
 and the sequence number is masked and checked instead per carrier, +1 a packet and 0 after a core
@@ -60,6 +63,13 @@ alignment        arrival delays across 2.5 us, clocks at +20, -20, +13 and -7   
                  identical timestamps, bit match; ``SLIP_COUNT``,                review case 1
                  ``DROP_COUNT``, ``LAG_COUNT`` and ``LOCK_COUNT`` zero,
                  ``STATUS`` with every lane locked and every carrier tracked
+frame_end        the alignment run's skew and clock offsets, with fibres of      R5, the air index
+                 12.5, 10, 11.6 and 10.8 us: the last symbol of frame 1023       wrap
+                 arrives after the pulse for frame 0, every lane takes frame
+                 T - 1 = 1023 at its first entry, and all sixteen carriers send
+                 that symbol (``frameId`` 255, subframe 9, slot 7, symbol 13)
+                 and symbols 0 and 1 of frame 0 with identical timestamps, bit
+                 for bit; counters as in alignment, ``PACKET_COUNT`` 48
 offsets          ``LANE_OFFSET`` -1,200 and -3,000 (positions wrap inside        second review
                  symbols 1 and 2), +150 on the latest lane (wraps after the      cases 2 and 5
                  pulse), -614,400 (chooses frame T - 1); the pulse names frame
@@ -101,8 +111,9 @@ stopped_lane     ``rx_clk3`` stops in symbol 1: carriers 0 to 11 send every     
                  4, lag bit and ``irq`` set, 12 carriers tracked in ``STATUS``;
                  then every lane clock stops and each ``rx_rst_nL`` is asserted
                  in turn and held: ``STATUS`` shows that lane without lock,
-                 frame or tracked carrier, and the lanes not yet reset as before;
-                 released with the clocks still stopped, no lane shows a lock
+                 frame or tracked carrier, and the lanes not yet reset as
+                 before; released with the clocks still stopped, no lane shows
+                 a lock
 registers        every register's default and access type, unlisted addresses    interface
                  (read 0, writes reach nothing), byte strobes, address and data
                  apart in either order, a write and a read of one register in
@@ -121,8 +132,8 @@ and last packet's final beat of a symbol, plus 256, as the worst of symbols 0 to
 Results
 -------
 
-Verilator 5.046 builds the bench in about 90 s (``-O1``, 4 jobs) and runs the eleven runs in 10 s of
-processor time together. The simulator runs each in about 2 s, compilation included, in four
+Verilator 5.046 builds the bench in about 90 s (``-O1``, 4 jobs) and runs the twelve runs in about
+14 s of processor time together. The simulator runs each in about 2 s, compilation included, in four
 states. Both were run with the RTL of the last commit, all from the project's root with
 ``+period_ns=0.941``.
 
@@ -131,6 +142,7 @@ run            simulated   Verilator (cpu) simulator      result
 ============== =========== =============== ============== ==========
 workload       38.6 us     0.9 s           2.0 s          pass
 alignment      38.6 us     1.0 s           2.0 s          pass
+frame_end      52.2 us     1.6 s           2.0 s          pass
 offsets        38.6 us     0.8 s           1.8 s          pass
 reset_rx       45.8 us     1.0 s           2.2 s          pass
 reset_core     45.8 us     1.0 s           2.0 s          pass
@@ -150,7 +162,8 @@ fft_cycles_per_symbol      4,096      4,096
 symbol_latency_cycles      4,637      4,637
 ========================== ========== ==========
 
-Packets of one symbol leave exactly 256 cycles apart in both simulators. Verilator 5.046 cuts
+The carriers figure is ``NUM_CARRIERS`` of the design's package, which also sizes the bench's
+scoreboard. Packets of one symbol leave exactly 256 cycles apart in both simulators. Verilator 5.046 cuts
 ``$realtime`` to whole nanoseconds inside a product, which once made the bench's cycle count read
 one edge early at about half the edges, so packets seemed 255 to 257 cycles apart and the figure
 read 4,097 there. Both benches now take the time into a ``realtime`` variable before scaling it,
@@ -173,6 +186,10 @@ check                                   run and input        message
 reference present and well formed       workload, missing    ``... is missing or malformed``
 every packet byte                       workload, one byte   ``carrier 4 symbol 1 beat 60 ... byte 970``
                                         flipped in a copy
+frame-end packets bit for bit           frame_end,           ``carrier 9 frame-end symbol beat 50 ... byte
+                                        frame_end (one       809: got 83, expected a3``
+                                        expected bit
+                                        flipped)
 sequence number per carrier             workload, sequence   ``sequence number 0, expected 1``
 header names a carrier                  workload, eaxc       ``eAxC ID 0000, which no carrier has``
 no packet that must not come            workload, never      ``... which must not be sent``
@@ -262,21 +279,106 @@ bench                        checks
 ``tb/unit/ring_read_tb.sv``  the FFT input order, stalls at random phases, stale epoch tags
 ``tb/unit/packet_tb.sv``     every packet byte, stale records, random ``tready`` stalls
 ``tb/unit/cfg_tb.sv``        the register file and the AXI4-Lite handshakes, resets
+``tb/unit/ebuf_tb.sv``       one elastic buffer at five clock ratios and several phases, resets
+                             through the top's reset synchronizers and of one side alone, with
+                             synchronizers that resolve late: order, stale entries, losses
+                             against reported slips, held read data
 ============================ ================================================================
 
 Each unit bench was seen to fail on a corrupted expectation (``+corrupt`` or a flipped vector).
 
+``make unit`` runs every line of ``tb/unit/runs.txt`` in Verilator and in the simulator, and each
+run must end on ``BENCH PASS``. All ten runs pass in both, in about 2.5 minutes. The ring read
+bench is not listed there, because it fails in both simulators on the frozen RTL (unknown FFT
+input words from cycle 282 on).
+
+Elastic buffer flush handshake
+------------------------------
+
+The buffer's synchronizers are instances of the two-flop wrapper, and the RTL has no parameter for
+their latency. The unit bench therefore replaces the wrapper with a model
+(``tb/unit/sync_bit_window.sv``). A bit that changed less than a window (200 to 400 ps) before the
+capturing edge is taken at random as its old or its new value, independently of the other bits,
+so a flush request can arrive one cycle after the pointer that changed with it. The model can also
+make one named synchronizer 2 to 12 cycles longer. With no window and no extra cycles it is the
+wrapper's own pair of flops (``+no_window +no_longer``).
+
+Each run covers eleven clock cases: read-to-write clock ratios of 1.5, 2, 2.88 (the design's), 3
+and 4, with the first read edge 0 to 0.97 of a read period after a write edge. At the exact ratios
+that edge offset holds for the whole case, so a case with edges 13 ps apart keeps them there.
+
+============== ==================================================================================
+run            resets and what they reach
+============== ==================================================================================
+top            pulses of 0.2 to 12 ns on the lane's or the core's reset input, through the top's
+               reset synchronizers, alone or two at least 30 ns apart, under random traffic and
+               fills that cause slips
+slip_flush     the write side alone, with both pointers at a multiple of 16 and no write in
+               flight, after fills that may leave the slip toggle set: the slip output must stay
+               low whichever of the cleared toggle and the flush request resolves first
+read_rereset   the read side alone, then again for one cycle after the first entry is read behind
+               its flush, with the handshake synchronizer into the read side 2 to 12 cycles
+               longer: the write side's acknowledge of the first flush is still high, but its
+               pointer has moved
+write_rereset  the write side alone, then again once the reader holds its eighth entry, with the
+               handshake synchronizer into the write side 2 to 12 cycles longer: the read side's
+               acknowledge is still high, and its pointer stands at 8, which reads as full
+               against a write pointer back at zero
+============== ==================================================================================
+
+Three guards of the handshake survived as hand mutants before this bench: the write side leaving
+its flush without ``read_gray_sync == 0`` (write guard), the read side leaving its flush without
+``write_gray_sync == 0`` (read guard), and the slip output taken straight from the synchronizer
+instead of one cycle later (slip delay). Each was applied by hand to a copy of ``lane_ebuf.sv``
+outside ``rtl/``, and each is caught in both simulators by its run:
+
+============== ============== ==================================================================
+mutant         plain latency  with the synchronizer model
+============== ============== ==================================================================
+write guard    all runs pass  write_rereset fails, case 3: ``slip while the buffer could not be
+                              full``
+read guard     all runs pass  read_rereset fails, case 2: ``entry 10482 read after entry 10482``
+slip delay     all runs pass  slip_flush fails, case 1: ``slip while the buffer could not be
+                              full``
+frozen RTL     all runs pass  all four runs pass (seeds 1 to 4 in Verilator, seed 1 in the
+                              simulator)
+============== ============== ==================================================================
+
+With ``+corrupt`` the top run fails with ``entry 565 read after entry 564``.
+
 What is not covered
 -------------------
 
-* No run sends a symbol from before the timing unit's first pulse, so a symbol that ends exactly
-  at the 10 ms boundary before the first pulse is never processed. The alignment run covers the
-  lanes' indices and frame counts wrapping from frame 1023 to 0 while the first symbol of frame 0
-  is written.
+* The frame_end run sends the last symbol of frame 1023 with the first pulse naming frame 0, whose
+  samples arrive after that pulse because the fibres are longer than a symbol. No run has a first
+  pulse naming frame 1022 or 1023. A lane takes samples from the end of a frame as frame 1023 only
+  once the timing unit has counted half a frame (614,400 samples, 5.3 million core cycles) after a
+  pulse naming 1023. That is about 150 s in Verilator at the bench's 35 us of simulated time a
+  second, and sign-off allows 40 s for all runs together. The timing unit's own step from 1023 to 0
+  without a pulse is covered by its unit bench. The specification's statement (section Frame
+  number) that no symbol before the first pulse is ever sent holds only for samples that arrive
+  before that pulse.
 * Metastability at a reset edge cannot be shown in RTL simulation. The reset structure is held
   by the sign-off's crossing check instead.
-* The elastic buffer's flush handshake guards that matter only when two synchronizers resolve a
-  cycle apart are not reached in zero-delay simulation.
+* The elastic buffer's flush handshake guards are reached only by the elastic buffer unit bench,
+  with its synchronizer model. The top-level benches never need them, because every reset input
+  reaches both sides of the buffer through the reset synchronizers, the read side first. A mutant
+  of these guards in the sign-off's draw would survive there, since sign-off does not run the unit
+  benches.
+* The buffer's header says that both pointers are zero before either side moves again, whatever
+  the order and length of the two resets. That holds for the resets that the top applies, but not
+  for one side reset alone. With a reset of the write side alone, a flush request that resolves one
+  cycle after the zeroed write pointer lets the read side take one stale entry (``ebuf_tb
+  +kinds=01000`` fails). Two resets of one side alone within about 40 read cycles fail even with
+  the plain synchronizers (``+kinds=10000``): the read side leaves its second flush on the
+  acknowledge of the first while the write pointer is still zero, and the write side zeroes its
+  pointer again after reading has resumed. Neither run is in ``make unit``.
+* One draw of an earlier form of the top run failed once on the frozen RTL: a lane reset pulse of
+  2.5 ns and, 17 ns later, a core reset pulse of 0.5 ns, at a clock ratio of 3 with edges 13 ps
+  apart. The read side left its flush on the acknowledge of the first one, and the write side's
+  flush request then resolved one cycle after its zeroed pointer, so one stale entry was read. The
+  final top run with gaps from 0 (``+reset_gap_ps=0``) passed with twelve seeds and did not repeat
+  it.
 * ``IRQ_STATUS`` written with 1 in the cycle of a new event of that bit cannot be timed from the
   ports, and the 16-bit counters are never driven to their wrap. No run causes an elastic buffer
   slip, so ``SLIP_COUNT`` and the slip bit are only seen at zero.

@@ -89,10 +89,13 @@ Weaknesses that no check fails on:
   rotators, on 20,000 random cycles instead of a proof.
 - About 19,000 hold buffers are spread over the stages, at a 15 ps hold margin with scan enable
   free.
-- No symbol before the timing unit's first pulse is sent, so the alignment run covers the lanes
-  wrapping from frame 1023 to 0 while symbol 0 of frame 0 is written, not a symbol of frame 1023.
-- The elastic buffer's flush-handshake guards are not reached in zero-delay simulation (three hand
-  mutants survive in its unit bench).
+- The frame_end run sends the last symbol of frame 1023 across the wrap to frame 0, but with the
+  first pulse naming frame 0 and fibres longer than a symbol; a first pulse naming frame 1022 or
+  1023 would need half a frame of simulation before the lanes take the end of frame 1023.
+- The elastic buffer's flush-handshake guards are reached only by its own unit bench, with a
+  synchronizer model that resolves bits late or lengthens one synchronizer; the top-level benches
+  never need them. Reset of one side of a buffer alone, which the top never does, can read a stale
+  entry (verification plan, section What is not covered).
 
 ## Building
 
