@@ -132,8 +132,8 @@ and last packet's final beat of a symbol, plus 256, as the worst of symbols 0 to
 Results
 -------
 
-Verilator 5.046 builds the bench in about 90 s (``-O1``, 4 jobs) and runs the twelve runs in about
-14 s of processor time together. The simulator runs each in about 2 s, compilation included, in four
+Verilator 5.046 builds the bench in about 90 s (``-O1``, 4 jobs) and runs the twelve runs in 14 to
+16 s of processor time together. The simulator runs each in about 2 s, compilation included, in four
 states. Both were run with the RTL of the last commit, all from the project's root with
 ``+period_ns=0.941``.
 
