@@ -222,12 +222,12 @@ the runs have since shown.
        150 ps after the ``rx_clk`` edge at the port, while the capturing flops see that edge only
        after the tree's insertion delay. A hold check from the mean clock arrival does not see this.
      - serious
-     - The lane constraints add a second hold check, against the ``rx_clk`` edge at the port with the
-       tree propagated.
-     - sign-off's ``slack`` check in ``func`` at FF on the routed layout (run
-       ``10-frozen-rtl``: hold +7.7 ps at FF over all functional endpoints)
-     - fixed in the constraints; met on the routed layout. Sign-off's ``sdc`` check then reads the
-       lane budget one tree insertion early, most likely because of this second entry (pending)
+     - Each lane's budget counts from the ``rx_clk`` edge at the port: one plain pair of input
+       delays (1,100 ps max, 150 ps min) on its lane clock, with the tree propagated, so the whole
+       insertion lies against hold.
+     - sign-off's ``sdc`` check (lane inputs counted from the pin) and ``slack`` check in ``func``
+       at FF on the routed layout
+     - fixed in the constraints
    * - S5
      - Subtracting each lane's link delay from its frame position misaligns the carriers, because a
        longer fibre delays the hyperframe marker and the samples together and leaves the position
