@@ -224,6 +224,15 @@ set_max_delay [expr {$shift_path + 420}] -ignore_clock_latency -from [get_ports 
 set_max_delay [expr {$shift_path + 1030}] -ignore_clock_latency -from [get_ports cfg_rst_n] \
   -to [get_ports -filter "direction == output" {s_axil_* irq}]
 
+# Shift-mode removal of cfg_rst_n. In shift the reset synchronizers pass their input straight
+# through, and cfg_rst_n counts from the cfg_clk mean arrival with no delay at the minimum, while
+# its copy for the timing input is clocked by core_clk, whose leaves there come about 70 ps later
+# at SS. The functional mode checks no removal on reset inputs, so run 11 met its other paths and
+# missed this one by 1.5 ps at SS. The bound is that offset and the hold uncertainty, with margin;
+# the timer adds the flop's removal time.
+unset_path_exceptions -hold -from [get_ports cfg_rst_n]
+set_min_delay 80 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [all_registers -clock core_clk -async_pins]
+
 # Hold repair may use the delay cells, which the earlier stages leave out with the other small cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 

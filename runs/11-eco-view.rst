@@ -77,5 +77,20 @@ hold cells in the final layout 24,903             14,193
 hold, flow, fast corner        +11.2 ps           +6.7 ps
 ============================== ================== ==================
 
-Run 11 was not judged whole. A sign-off session of ``slack`` and ``electrical`` on it was stopped
-for the next layout, run 13, which keeps these changes.
+Run 11 was not judged whole. ``signoff run --only slack,electrical`` on it (37 minutes at ``-j 6``)
+found no slew, capacitance or fanout miss at any corner in either mode; its one electrical failure
+was the stale pending row for slew. Setup was met with +77.5 ps at func SS, but shift-mode removal
+missed at SS:
+
+.. code-block:: text
+
+   FAIL  slack  removal/shift/SS: -0.001521 ns (at least 0), cfg_rst_n to
+                timing_reset.meta_n$_DFF_PN0_/RESETN; 2 of 14 endpoints miss
+   removal/shift/TT +2.7 ps, removal/shift/FF +6.7 ps; run 10 had read +49.9 / +42.2 / +39.4 ps
+
+The setup margin had sized the ``cfg_rst_n`` buffer chain up to SLVT ``BUFx6f`` cells for its
+shift-mode output budget, and nothing in the flow's constraints asks for a minimum there: the
+functional mode checks no removal on reset inputs. In shift, ``cfg_rst_n`` counts from the
+``cfg_clk`` mean arrival (258 ps at SS), while its synchronizer for the timing input is clocked by
+a ``core_clk`` leaf at 329 ps. The clock-tree hook now bounds that path from below (80 ps, to which
+the timer adds the flop's removal time), so the repairs before routing and the ECO keep it.

@@ -13,3 +13,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 09-head-flow,e166f4e,final,0.0626,0,0.0156,4,0,,flow figures only; placement setup -187.9 ps with ideal clocks
 09-whole-signoff,e55a5fb,signoff,,,,,0,,whole run stopped in the constraint audits after 118 min; slack met in both modes; one net over the slew limit; DRC no rule beyond stock blocks in 308 windows
 10-frozen-rtl,a8ab394,signoff,0.0047,0,0.0024,2,0,150543,RTL df681dd from synthesis; ECO three rounds; slack met in both modes at SS TT FF; misses: size; slew at 8 pins; lane input budgets; record
+11-eco-view,932b57f,final,0.0773,0,0.0067,3,0,,flow figures on the open extractor; ECO one round of 13 cells; 14193 hold cells; sign-off slack and electrical: slew met; removal/shift/SS -1.5 ps on cfg_rst_n
+12-hold-at-global-route,932b57f,global_route,0.0422,0,0.0049,4,,,trial without hold repair after the tree and margin 0; 12267 hold cells by global route; stopped; not committed
+13-scan-leaf-order,431bd61,final,0.0566,0,0.0067,2,0,,scan chains in clock-leaf order; placement at six threads; 6600 hold cells; 393 on scan paths
