@@ -288,9 +288,12 @@ bench                        checks
 Each unit bench was seen to fail on a corrupted expectation (``+corrupt`` or a flipped vector).
 
 ``make unit`` runs every line of ``tb/unit/runs.txt`` in Verilator and in the simulator, and each
-run must end on ``BENCH PASS``. All ten runs pass in both, in about 2.5 minutes. The ring read
-bench is not listed there, because it fails in both simulators on the frozen RTL (unknown FFT
-input words from cycle 282 on).
+run must end on ``BENCH PASS``. Ten of the eleven runs pass in both, in about 2.5 minutes, so
+``make unit`` fails. The ring read bench is the listed miss: on the frozen RTL every window that it
+reads is taken as stale (22 of 22), and the FFT input is zero from cycle 284 on, in both
+simulators. The bench has not changed since the unit was written, while the epoch tags and the
+window index changed with the frame-wrap fix; the top-level benches, which drive the same unit,
+pass. Which side is wrong has not been settled.
 
 Elastic buffer flush handshake
 ------------------------------
