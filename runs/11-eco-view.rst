@@ -26,9 +26,9 @@ same parasitics:
 The eighth pin (``pass_through.dl_stage[178]/D``, 324 ps in sign-off) lies on a net that the
 router's own extraction read at 12.2 fF and the sign-off's at 13.4 fF. The sign-off extracts with
 the open extractor on the final DEF, with each cut's resistance set. Over all 224,792 nets of run
-10 the router's extraction read 7.5% more capacitance on the median net than the sign-off's (the
-10th to 90th percentile of the ratio was 0.77 to 0.94), and the open extractor run on the same DEF
-gave the sign-off's SPEF to the last digit.
+10 the router's extraction read 8% more capacitance in all than the sign-off's, and 14% more on the
+median net (the sign-off's figure was 0.77 to 0.94 of the router's from the 10th to the 90th
+percentile), and the open extractor run on the same DEF gave the sign-off's SPEF to the last digit.
 
 The ECO now writes a DEF of its current state and reads the open extractor's SPEF at every round,
 and the final stage does the same for the hand-off parasitics and the project's checks. Electrical
