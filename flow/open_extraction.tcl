@@ -1,6 +1,6 @@
 # The open extractor on a routed DEF, the same extraction as the sign-off's. The router's own
-# extraction read 7.5% more capacitance on the median net than the sign-off's on run 10's layout,
-# and less on some, so repairs and reports were judged on other wires.
+# extraction read 14% more capacitance than the sign-off's on the median net of run 10's layout, and
+# less on some, so repairs and reports were judged on other wires.
 proc open_extraction {def spef log} {
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
