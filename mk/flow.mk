@@ -212,6 +212,11 @@ views:
 	done
 	mkdir -p views
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+	{ echo "Clock-tree and Gray-bus reports at SS and FF, excerpts written by make views from the hand-off"; \
+	  echo; cat $(HANDOFF)/clock_tree.rpt; echo; \
+	  awk '/^Gray pointer bus report/ { print; getline; print; getline; print; getline; print; print "" } \
+	    /^Per bus/ { show = 1 } show { print } /^gray-bus-report/ { show = 0; print "" }' $(HANDOFF)/gray_bus.rpt; \
+	} > views/clock_and_gray_reports.txt
 
 # Timing models beside flat timing of the same layout (netlist, parasitics, functional constraints)
 # for a few ports of each interface, at SS and FF, in the hand-off folder
