@@ -379,6 +379,11 @@ in one window. Each ``rx_clk`` tree is local to its lane. The power grid has M1 
 straps, macro grids over the SRAMs and M7 straps that carry the block's supply pins. Signals route
 on M2 to M7.
 
+The sixteen scan chains each stay in one clock domain (0 to 10 on ``core_clk``, 11 on ``cfg_clk``,
+12 to 15 on the lane clocks). They are stitched by location after the first placement and put in
+clock-leaf order once the tree stands, so that a shift path rarely crosses two leaves and needs no
+hold cell.
+
 RTL freeze
 ----------
 
