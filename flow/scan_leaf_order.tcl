@@ -33,6 +33,26 @@ proc scan_reached {net} {
   return $found
 }
 
+# The pin where the branch that serves only the scan_out port leaves the shared nets: from the port
+# back through buffers and inverters while each net has that one sink. The repairs share buffers
+# between scan_out and functional loads of the last flop, and only this branch may move.
+proc scan_tail_pin {bterm} {
+  set pin $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+    if {$sinks != 1} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![scan_is_buffer $inst] || [$inst isDoNotTouch]} break
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
 # One chain from its scan_in port: the flops in order and the pin or port that leads to scan_out
 proc scan_trace {index} {
   set block [ord::get_db_block]
@@ -45,7 +65,7 @@ proc scan_trace {index} {
     foreach item [scan_reached $net] {
       lassign $item kind object entry
       if {$kind eq "port"} {
-        if {[$object getName] eq "scan_out\[$index\]"} { set tail $entry }
+        if {[$object getName] eq "scan_out\[$index\]"} { set tail [scan_tail_pin $object] }
       } elseif {![dict exists $seen [$object getName]]} {
         if {$next ne ""} { error "scan: chain $index forks at [$net getName]" }
         set next $object
@@ -62,7 +82,43 @@ proc scan_trace {index} {
   return [list $flops $tail]
 }
 
+# The register, port or gate that drives each functional input pin and output port, through
+# buffers and inverters, with the parity of the inverters. Ordering the chains must change none.
+proc scan_source {net} {
+  set parity 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]]} { return "[[lindex [$net getBTerms] 0] getName] $parity" }
+      return none
+    }
+    set inst [$driver getInst]
+    if {![scan_is_buffer $inst]} { return "[$inst getName]/[[$driver getMTerm] getName] $parity" }
+    if {[string match *INV* [[$inst getMaster] getName]]} { set parity [expr {1 - $parity}] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc scan_functional_sources {} {
+  set sources {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[scan_is_buffer $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [scan_source $net] }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    dict set sources [$bterm getName] [scan_source [$bterm getNet]]
+  }
+  return $sources
+}
+
 proc scan_leaf_order {} {
+  set functional [scan_functional_sources]
   set block [ord::get_db_block]
   set chains 0
   set links_before 0
@@ -141,6 +197,13 @@ proc scan_leaf_order {} {
       error "scan: chain $index holds [llength $check] flops after ordering, [llength $flops] before"
     }
   }
+  set moved 0
+  dict for {pin source} [scan_functional_sources] {
+    if {![dict exists $functional $pin] || [dict get $functional $pin] ne $source} {
+      if {[incr moved] <= 10} { puts "scan: $pin now driven by $source" }
+    }
+  }
+  if {$moved} { error "scan: ordering the chains moved $moved functional pins" }
   puts "scan: $chains chains in clock-leaf order, leaf changes along the chains $links_before before and $links_after after"
 }
 
