@@ -48,3 +48,7 @@ derate, and without their hold cells the endpoints would miss hold at FF by 17.3
 real miss.
 About 1,200 cells on functional and other paths still serve endpoints that would meet hold
 without them; they come from the estimates before routing, as run 12 showed, and are left.
+
+This first version of the ordering also moved functional pins where the scan_out path shared a
+buffer with the last flop's loads, which run 14 found in gate simulation; the figures above stand,
+the layout's function did not.

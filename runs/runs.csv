@@ -15,4 +15,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 10-frozen-rtl,a8ab394,signoff,0.0047,0,0.0024,2,0,150543,RTL df681dd from synthesis; ECO three rounds; slack met in both modes at SS TT FF; misses: size; slew at 8 pins; lane input budgets; record
 11-eco-view,932b57f,final,0.0773,0,0.0067,3,0,,flow figures on the open extractor; ECO one round of 13 cells; 14193 hold cells; sign-off slack and electrical: slew met; removal/shift/SS -1.5 ps on cfg_rst_n
 12-hold-at-global-route,932b57f,global_route,0.0422,0,0.0049,4,,,trial without hold repair after the tree and margin 0; 12267 hold cells by global route; stopped; not committed
-13-scan-leaf-order,431bd61,final,0.0566,0,0.0067,2,0,,scan chains in clock-leaf order; placement at six threads; 6600 hold cells; 393 on scan paths
+13-scan-leaf-order,431bd61,final,0.0566,0,0.0067,2,0,,scan chains in clock-leaf order; placement at six threads; 6600 hold cells; 393 on scan paths; functional pins moved by the ordering (found in run 14)
+14-gate-simulation-miss,2fce56d,signoff,,,,,,,recorded whole run stopped after 27 min: gatesim dl_out bits 37 and 42 miswired by the chain ordering; 11 checks passed before the stop
