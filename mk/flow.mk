@@ -31,7 +31,7 @@ $(STAMPS)/$(1).sum: FORCE_STAMP
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place early equivalence flow-ci flow-picture
+.PHONY: synth floorplan place early equivalence equivalence-final flow-ci flow-picture
 
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc /opt/signoff/sdc.tcl
@@ -85,6 +85,11 @@ early: $(FLOW_BUILD)/placed.def
 # Equivalence of the placed netlist with the RTL, with scan held off
 equivalence: $(FLOW_BUILD)/placed.def
 	$(call equivalence_check,$(FLOW_BUILD)/equivalence,$(ORFS_RESULTS)/3_place.v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES))
+
+# Equivalence of the final netlist with the RTL. The scan chain ordering after the tree rewires
+# nets, and its first version moved functional pins that only this and the sign-off could see.
+equivalence-final: $(FLOW_BUILD)/final.def
+	$(call equivalence_check,$(FLOW_BUILD)/equivalence_final,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES))
 
 # What CI runs: placement with its checks, the floorplan check, early sign-off and equivalence
 flow-ci: $(FLOW_BUILD)/check_floorplan.ok early equivalence
@@ -266,6 +271,7 @@ FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_
 signoff:
 	status=0; \
 	$(MAKE) final || status=1; \
+	$(MAKE) equivalence-final -o $(FLOW_BUILD)/final.def || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff -o $(FLOW_BUILD)/final.def || status=1; \
 	$(MAKE) signoff-run || status=1; \
