@@ -226,8 +226,8 @@ the runs have since shown.
        delays (1,100 ps max, 150 ps min) on its lane clock, with the tree propagated, so the whole
        insertion lies against hold.
      - sign-off's ``sdc`` check (lane inputs counted from the pin) and ``slack`` check in ``func``
-       at FF on the routed layout; worst lane input hold at FF +82.7 ps (run
-       ``14-signoff-record``) against +79.0 ps with the earlier pair of entries (run
+       at FF on the routed layout; worst lane input hold at FF +82.1 ps (run
+       ``15-signoff-record``) against +79.0 ps with the earlier pair of entries (run
        ``10-frozen-rtl``)
      - fixed in the constraints
    * - S5
