@@ -61,17 +61,17 @@ What the views leave out:
 
 ``make views-compare`` sets a few ports of each interface in the SS and FF models beside flat timing
 of the same layout (netlist, parasitics and the functional constraints), and writes the table
-(``views_compare.txt``) into the hand-off folder. On the layout of the run Frozen RTL from a clean
-start to the whole sign-off, the setup and hold of the 10 compared inputs agree with flat timing
-within 7 ps at SS and FF. The latest clock-to-output of the 6 compared outputs reads 15 to 31 ps
-early and the earliest 14 to 28 ps late, which is the 5% derate that the arcs leave out:
+(``views_compare.txt``) into the hand-off folder. On the layout of the run Recorded whole sign-off
+of the release layout, the setup and hold of the 10 compared inputs agree with flat timing within
+9 ps at SS and FF. The latest clock-to-output of the 6 compared outputs reads 15 to 35 ps early and
+the earliest 11 to 32 ps late, which is the 5% derate that the arcs leave out:
 
 =================== ============ ============ ============ ============
 output (ps)         model SS     flat SS      model FF     flat FF
 =================== ============ ============ ============ ============
-``m_axis_tvalid``   526 to 661   504 to 692   329 to 414   315 to 434
-``s_axil_rdata[0]`` 546 to 586   519 to 615   340 to 359   323 to 377
-``dl_out[0]``       575 to 611   547 to 642   385 to 410   366 to 431
+``m_axis_tvalid``   478 to 592   459 to 619   317 to 387   304 to 403
+``s_axil_rdata[0]`` 582 to 614   553 to 644   355 to 371   337 to 390
+``dl_out[0]``       560 to 594   533 to 624   366 to 383   348 to 402
 =================== ============ ============ ============ ============
 
 Clocks at the boundary
