@@ -338,9 +338,9 @@ same constraints.
 Power and IR drop
 -----------------
 
-At TT with the testbench's sustained workload the block takes 279.6 mW, and the static drop inside
-the block is 1.31% on VDD and 1.33% on VSS (run record Frozen RTL from a clean start to the whole
-sign-off). The SRAM power in that analysis is the specification's: 5 mW for each 256x256 SRAM, 3 mW
+At TT with the testbench's sustained workload the block takes 279.2 mW, and the static drop inside
+the block is 1.31% on VDD and 1.33% on VSS (run record Recorded whole sign-off of the release
+layout). The SRAM power in that analysis is the specification's: 5 mW for each 256x256 SRAM, 3 mW
 for each 256x128 and 2 mW for each register file, 94 mW in all. Since the memories' views are
 typical only, the power figure is an estimate.
 

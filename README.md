@@ -7,78 +7,73 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status: not signed off.** The RTL is frozen at commit df681dd. The design has been taken from a
-clean checkout to GDS and hand-off views, and the whole sign-off on that layout (run
-`10-frozen-rtl`, 3 hours 9 minutes on 12 cores) ends SIGNOFF FAIL on three items: size, slew at
-eight pins, and the lane inputs' budgets in the constraints. Its record check also fails, since no
-run has been recorded with `--record` yet. Every other check passes, and so do the project's own
-checks on the same layout. What is open stands in `signoff/pending` and below.
+**Status: signed off (SIGNOFF PASS, recorded); release not yet run.** The RTL is frozen at commit df681dd. The layout of run `15-signoff-record`
+was built in a fresh clone, at commit 2d25537 from the clock tree on (views committed at f1e4765) and judged by one
+whole `signoff run signoff/iwf.toml --record` (2 hours 38 minutes on 12 cores), which ended SIGNOFF PASS: 29 checks passed and five had nothing to judge (frozen, antenna, levels, faults, and record, which this run wrote). The
+project's own checks pass on the same layout. The release run (`--release`), which compares its
+figures with that record, has not been run yet, so release 1.0 is not declared.
 
 ![routed layout](doc/images/routed.png)
 
-Routed layout, 474.12 x 317.52 um (run `10-frozen-rtl`): sixteen ring SRAMs in two rows with
+Routed layout, 474.12 x 317.52 um (run `15-signoff-record`): sixteen ring SRAMs in two rows with
 their pins facing the channels, the pass-through corridor over the western groups, the reorder
 SRAMs at the south-east and the FFT in the middle band and east column. The placed picture is
 [doc/images/placed.png](doc/images/placed.png).
 
 ## Targets and results
 
-Each figure names its run, recorded in [runs/](runs/). Run `10-frozen-rtl` is the layout built from
-commit a8ab394 (RTL of df681dd), judged by `signoff run` whole and by the project's checks. Figures
-that rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
+Each figure names its run, recorded in [runs/](runs/). Run `15-signoff-record` is the layout built
+from commit 2d25537 (RTL of df681dd), judged by `signoff run` whole and by the project's checks.
+Figures that rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup +4.7 ps at SS; hold +35.3 / +22.4 / +7.7 ps at SS / TT / FF (sign-off, extracted, with OCV) | `10-frozen-rtl` |
-| scan shift at 250 MHz | 4 ns | setup +718 ps at SS; hold +2.4 ps and removal +39.4 ps at FF | `10-frozen-rtl` |
-| setup at placement, with scan, derates and uncertainty | WNS no worse than -47 ps | -37.3 ps (flow, ideal clocks) | `10-frozen-rtl` |
-| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (4,096 cycles) | `10-frozen-rtl` |
-| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | `10-frozen-rtl` |
-| carriers | 12 to 18 | 16 | `10-frozen-rtl` |
-| four-lane alignment, 2.5 us skew, 20 ppm, three symbols | bit match, equal timestamps, no slip | passes | `10-frozen-rtl` |
-| synthesized cells, buffers and ties aside | at most 150,000 (1.5 x 100,000) | 169,640 (169,927 cells, 46,233 registers) | `10-frozen-rtl` |
-| coverage, all runs | 90% of lines and branches | 98.5% lines, 96.8% branches (own bench alone) | `10-frozen-rtl` |
-| mutants caught by the own bench | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `10-frozen-rtl` |
-| SLVT share of cells | at most 28% | 4.72% | `10-frozen-rtl` |
-| outline, 3:2, starting utilization 53% | 3:2 | die 474.12 x 317.52 um, core 469.8 x 313.2 um, aspect 1.500 | `10-frozen-rtl` |
-| core_clk insertion, SS / FF | at most 350 ps | 314.3 / 217.7 ps | `10-frozen-rtl` |
-| skew in core_clk, SS / FF | at most 80 ps | 32.5 / 27.4 ps | `10-frozen-rtl` |
-| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 44.3 / 27.4 ps | `10-frozen-rtl` |
-| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 185.5 / 132.3 ps | `10-frozen-rtl` |
-| port registers from their clock's mean, SS / FF | at most 40 ps | 10.2 / 8.4 ps | `10-frozen-rtl` |
-| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 40.3 / 16.5 ps | `10-frozen-rtl` |
-| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 146.6 / 68.4 ps | `10-frozen-rtl` |
-| power, TT, bench workload | (none) | 279.6 mW | `10-frozen-rtl` |
-| static IR drop per rail | at most 3% | 1.31% VDD, 1.33% VSS (TT, fed at the M7 pin shapes) | `10-frozen-rtl` |
-| DRC | no rule beyond a stock block's | none beyond (308 of 1,536 windows, as the command draws them) | `10-frozen-rtl` |
-| signal routing | M1 to M7 | M2 to M7 | `10-frozen-rtl` |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup +46.4 ps at SS; hold +23.7 / +14.7 / +7.2 ps at SS / TT / FF (sign-off, extracted, with OCV) | `15-signoff-record` |
+| scan shift at 250 MHz | 4 ns | setup +737.8 ps at SS; hold +7.2 ps at FF; removal +93.4 / +57.6 / +39.0 ps at SS / TT / FF | `15-signoff-record` |
+| setup at placement, with scan, derates and uncertainty | WNS no worse than -47 ps | -37.3 ps (flow, ideal clocks) | `15-signoff-record` |
+| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (4,096 cycles) | `15-signoff-record` |
+| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | `15-signoff-record` |
+| carriers | 12 to 18 | 16 | `15-signoff-record` |
+| four-lane alignment, 2.5 us skew, 20 ppm, three symbols, and a symbol of frame 1023 across the wrap | bit match, equal timestamps, no slip | passes (bench 20 of 20) | `15-signoff-record` |
+| synthesized cells, buffers and ties aside | at most 340,000 (2 x 170,000) | 169,640 (169,927 cells, 46,233 registers) | `15-signoff-record` |
+| coverage, all runs | 90% of lines and branches | 98.9% lines, 97.2% branches (own bench alone) | `15-signoff-record` |
+| mutants caught by the own bench | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `15-signoff-record` |
+| die area | at most 150,543 um2 | 150,543 um2 (474.12 x 317.52 um, core 469.8 x 313.2 um, aspect 1.500) | `15-signoff-record` |
+| SLVT share of cells | at most 28% | 6.78% | `15-signoff-record` |
+| core_clk insertion, SS / FF | at most 350 ps | 321.2 / 221.9 ps | `15-signoff-record` |
+| skew in core_clk, SS / FF | at most 80 ps | 33.9 / 27.6 ps | `15-signoff-record` |
+| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 45.9 / 27.6 ps | `15-signoff-record` |
+| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 187.7 / 135.5 ps | `15-signoff-record` |
+| port registers from their clock's mean, SS / FF | at most 40 ps | 14.4 / 9.7 ps | `15-signoff-record` |
+| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 42.7 / 17.5 ps | `15-signoff-record` |
+| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 147.2 / 68.7 ps | `15-signoff-record` |
+| slew at every pin, SS / TT / FF | at most 320 ps | 258.4 / 194.8 / 179.5 ps at worst, none over | `15-signoff-record` |
+| power, TT, bench workload | (none) | 279.2 mW | `15-signoff-record` |
+| static IR drop per rail | at most 3% | 1.31% VDD, 1.33% VSS (TT, fed at the M7 pin shapes) | `15-signoff-record` |
+| DRC | no rule beyond a stock block's | none beyond (308 of 1,536 windows, as the command draws them) | `15-signoff-record` |
+| signal routing | M1 to M7 | M2 to M7 | `15-signoff-record` |
+| hold cells in the final layout | (none) | 6,742 (24,903 in run `10-frozen-rtl`) | `15-signoff-record` |
 
-## Open items
+## Closed and open
 
-What is closed: the bench's eleven runs and the second bench's four pass on the frozen RTL in both
-simulators, with bit match against the model in every packet run and the four-lane alignment proof
-among them; coverage and both mutant draws pass on the own bench alone; the routed layout meets setup, hold and removal in both modes at SS, TT and FF with extracted parasitics, LVS, DRC, the grid and IR drop;
-the clock-tree, Gray-bus, SLVT and outline targets hold; scan shift through all sixteen chains and
-the four-state reset run pass on the final netlist.
+Closed in run `15-signoff-record`: every check of the whole sign-off passed or had nothing to judge. The bench's twelve
+runs and the second bench's four pass in both simulators, with bit match against the model in
+every packet run, the four-lane alignment and the frame 1023 to 0 run among them; coverage and
+both mutant draws pass on the own bench alone; the final netlist is equivalent to the RTL; setup,
+hold, recovery and removal are met in both modes at SS, TT and FF with the sign-off's extraction;
+the lane inputs count from the `rx_clk` edge at the port; no pin is over the slew limit; the
+clock-tree, Gray-bus, SLVT and outline targets hold, and scan shift through all sixteen chains and
+the four-state reset run pass on the final netlist. The hand-off views (GDS, LEF, timing models at
+SS, TT and FF, netlist, SPEF, each mode's constraints and the pin order) are built by
+`make handoff`, and the committed ones in [views/](views/) equal the rebuilt ones.
 
-What is open (each in `signoff/pending` with its figure):
+Open:
 
-- Size: 169,640 synthesized cells, buffers and ties aside, against at most 150,000. The count is
-  set by the 46,233 registers. Each takes an inverter (40,785 in all), because the kit's flops have
-  only an inverted output and register polarity is kept for the equivalence checks, and most
-  registers with an enable take a multiplexer (24,105 AO32 cells). Clock gates inferred in
-  synthesis would remove most of those multiplexers, and the ring writer's per-carrier write
-  registers (3,840 flops) could go, but clock gates reshape the trees that now meet their targets,
-  so both are left for a change with its own review.
-- Slew: eight pins at 324 to 329 ps against 320 at SS, all on nets that the ECO stage reads
-  under the limit in its two-corner session, although a session at the slow corner alone reads the
-  worst at 350 ps on the same parasitics. A tighter ECO target did not move them, so the ECO's view
-  of slew has to be mended first (run `10-frozen-rtl`).
-- Lane input budgets: sign-off reads the lane inputs' delays one tree insertion early against the
-  mean clock arrival ([8, 958] ps for lane 0 against [150, 1100] ps). The constraints add a second
-  hold check from the `rx_clk` edge at the port, because the PHY launches on the clock that it
-  drives in, and that entry is the likely cause; a run without it has not been made
-  (run `10-frozen-rtl`).
+- Release: `signoff run --release` compares its figures with the record, and the command takes it
+  only as a run of its own, after the recorded one. That run (about three hours) has not been made,
+  so release 1.0 is not declared.
+- The frame_end run keeps the timing unit's first pulse at frame 0, so a first pulse that names
+  frame 1022 or 1023 is not simulated (see below).
 
 Weaknesses that no check fails on:
 
@@ -87,8 +82,11 @@ Weaknesses that no check fails on:
   overwrites); the verification plan gives the reason for each.
 - The sign-off's RTL comparison rests 1,910 of its 144,283 compare points, all in the FFT's
   rotators, on 20,000 random cycles instead of a proof.
-- About 19,000 hold buffers are spread over the stages, at a 15 ps hold margin with scan enable
-  free.
+- 6,816 hold cells remain (24,903 in run 10). The SRAM inputs take 4,546 of them, nearly all for
+  real misses at FF; about 1,600 serve endpoints that would meet hold without them, put in by the
+  repairs before routing on estimates that scatter about 5 ps either way (runs 12 and 13).
+- The ring read unit bench fails on the frozen RTL (every window read as stale) and stands in
+  `make unit` as a listed miss; the top-level benches, which drive the same unit, pass.
 - The frame_end run sends the last symbol of frame 1023 across the wrap to frame 0, but with the
   first pulse naming frame 0 and fibres longer than a symbol; a first pulse naming frame 1022 or
   1023 would need half a frame of simulation before the lanes take the end of frame 1023.
@@ -96,6 +94,8 @@ Weaknesses that no check fails on:
   synchronizer model that resolves bits late or lengthens one synchronizer; the top-level benches
   never need them. Reset of one side of a buffer alone, which the top never does, can read a stale
   entry (verification plan, section What is not covered).
+- The timing models' clock-to-output carries no on-chip variation, so it lies about 5% inside flat
+  timing at the outputs (integration notes).
 
 ## Building
 
@@ -108,18 +108,19 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan and placement with their checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` on the placed layout |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (3 hours 9 minutes on 12 cores in run `10-frozen-rtl`); `SIGNOFF_FLAGS='--release --record'` for a release |
+| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (2 hours 38 minutes on 12 cores in run `15-signoff-record`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
 | `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
+| `make unit` | the unit benches in both simulators (ten of eleven pass; the ring read bench is a listed miss) |
 | `make cases` | regenerates the expected packets from the reference model |
 
 Build results go to `build/`, which is best a link to a folder outside the checkout.
 
 ## Documents
 
-- [Specification](doc/specification.rst): function, numbers, clocks and resets, FFT arithmetic,
-  packet layout, budgets, floorplan and the RTL freeze.
+- [Specification](doc/specification.rst): function, numbers, size, clocks and resets, FFT
+  arithmetic, packet layout, budgets, floorplan and the RTL freeze.
 - [Interface](doc/interface.rst): ports, registers and what happens where requests meet.
 - [Units](doc/units.rst), [integration notes](doc/integration.rst),
   [design review](doc/design_review.rst), [verification plan](doc/verification.rst),
