@@ -7,11 +7,13 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status: signed off (SIGNOFF PASS, recorded); release not yet run.** The RTL is frozen at commit df681dd. The layout of run `15-signoff-record`
-was built in a fresh clone, at commit 2d25537 from the clock tree on (views committed at f1e4765) and judged by one
-whole `signoff run signoff/iwf.toml --record` (2 hours 38 minutes on 12 cores), which ended SIGNOFF PASS: 29 checks passed and five had nothing to judge (frozen, antenna, levels, faults, and record, which this run wrote). The
-project's own checks pass on the same layout. The release run (`--release`), which compares its
-figures with that record, has not been run yet, so release 1.0 is not declared.
+**Status: signed off, not yet released.** The RTL is frozen at commit df681dd. The layout of run
+`15-signoff-record` was built in a fresh clone (at commit 2d25537 from the clock tree on; its
+views are committed at f1e4765) and judged by one whole `signoff run signoff/iwf.toml --record`
+(2 hours 38 minutes on 12 cores), which ended SIGNOFF PASS: 29 checks passed, and frozen, antenna,
+levels, faults and record (which this run wrote) had nothing to judge. The project's own checks
+pass on the same layout. The release run (`--release`), which compares its figures with that
+record, has not been made yet, so release 1.0 is not declared.
 
 ![routed layout](doc/images/routed.png)
 
@@ -82,9 +84,10 @@ Weaknesses that no check fails on:
   overwrites); the verification plan gives the reason for each.
 - The sign-off's RTL comparison rests 1,910 of its 144,283 compare points, all in the FFT's
   rotators, on 20,000 random cycles instead of a proof.
-- 6,816 hold cells remain (24,903 in run 10). The SRAM inputs take 4,546 of them, nearly all for
-  real misses at FF; about 1,600 serve endpoints that would meet hold without them, put in by the
-  repairs before routing on estimates that scatter about 5 ps either way (runs 12 and 13).
+- 6,742 hold cells remain (24,903 in run `10-frozen-rtl`). The SRAM inputs take 4,525 of them,
+  nearly all for real misses at FF; about 1,700 serve endpoints that would meet hold without them,
+  put in by the repairs before routing on estimates that scatter about 5 ps either way (runs
+  `12-hold-at-global-route` and `15-signoff-record`).
 - The ring read unit bench fails on the frozen RTL (every window read as stale) and stands in
   `make unit` as a listed miss; the top-level benches, which drive the same unit, pass.
 - The frame_end run sends the last symbol of frame 1023 across the wrap to frame 0, but with the
