@@ -1,7 +1,7 @@
 # Nesosilicate-IWF build
 #   make ci        what CI runs on every landing
 #   make signoff   every level from a clean checkout to GDS, the own checks, the hand-off views, then
-#                  the sign-off command (SIGNOFF_FLAGS='--release --record' for a release)
+#                  the sign-off command (SIGNOFF_FLAGS=--record or --release, each a run of its own)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
