@@ -288,12 +288,17 @@ bench                        checks
 Each unit bench was seen to fail on a corrupted expectation (``+corrupt`` or a flipped vector).
 
 ``make unit`` runs every line of ``tb/unit/runs.txt`` in Verilator and in the simulator, and each
-run must end on ``BENCH PASS``. Ten of the eleven runs pass in both, in about 2.5 minutes, so
-``make unit`` fails. The ring read bench is the listed miss: on the frozen RTL every window that it
-reads is taken as stale (22 of 22), and the FFT input is zero from cycle 284 on, in both
-simulators. The bench has not changed since the unit was written, while the epoch tags and the
-window index changed with the frame-wrap fix; the top-level benches, which drive the same unit,
-pass. Which side is wrong has not been settled.
+run must end on ``BENCH PASS``. All eleven runs pass in both, in about 2.5 minutes.
+
+The ring read bench failed for a long time on the frozen RTL, with every window that it read taken
+as stale (22 of 22). The fault was in the bench: the ring bank gained its reset input after the
+bench was written, and its write port is not ready while that input is low. The bench left the
+input open, so Verilator tied it to 0 and the simulator left it floating, no fill or background
+write reached a ring, and every word read back as zero (Verilator) or unknown (the simulator). The
+epoch tags that the bench writes, (w >> 8) mod 65,536, and the window index that it issues already
+followed the specification. The bench now drives the banks from its own reset, as the top level
+drives them from the core reset; it passes with the three stale windows it plants, and fails with
+``+corrupt`` in both simulators (19 errors).
 
 Elastic buffer flush handshake
 ------------------------------

@@ -88,8 +88,6 @@ Weaknesses that no check fails on:
   nearly all for real misses at FF; about 1,700 serve endpoints that would meet hold without them,
   put in by the repairs before routing on estimates that scatter about 5 ps either way (runs
   `12-hold-at-global-route` and `15-signoff-record`).
-- The ring read unit bench fails on the frozen RTL (every window read as stale) and stands in
-  `make unit` as a listed miss; the top-level benches, which drive the same unit, pass.
 - The frame_end run sends the last symbol of frame 1023 across the wrap to frame 0, but with the
   first pulse naming frame 0 and fibres longer than a symbol; a first pulse naming frame 1022 or
   1023 would need half a frame of simulation before the lanes take the end of frame 1023.
@@ -115,7 +113,7 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
 | `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
-| `make unit` | the unit benches in both simulators (ten of eleven pass; the ring read bench is a listed miss) |
+| `make unit` | the unit benches in both simulators (eleven of eleven pass) |
 | `make cases` | regenerates the expected packets from the reference model |
 
 Build results go to `build/`, which is best a link to a folder outside the checkout.
