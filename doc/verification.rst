@@ -5,7 +5,9 @@ The block is verified by a self-checking top-level testbench written from the sp
 second small testbench of the same top for cases that the first reaches only in passing, unit
 benches for the larger units, the reference model's own tests and the project's checks of the
 layout. The sign-off command runs both top-level benches in Verilator, on the RTL and on the
-netlists, and draws mutants from the RTL. Every run also builds in the simulator (four states).
+netlists, and draws mutants from the RTL. Every run also builds in the simulator (four states). One
+long run of the first bench, frame_wrap, is not in the sign-off's list and has a make target of its
+own (section Long run).
 
 Stimulus and reference
 ----------------------
@@ -22,6 +24,9 @@ while it still delivers frame 1023, and the late ones still do when symbol 0 is 
 offsets run the pulse names frame 9 instead. The streams stay those of frame 0, so only ``frameId``
 changes in the packets. In the frame_end run the fibres are 10 to 12.5 us long and the streams
 start at air index -2,048, so the last symbol of frame 1023 reaches the block only after the pulse.
+In the frame_wrap run the first pulse names frame 1023 at 3.6 us, and the pulse for frame 0 follows
+10,625,000 core cycles later. Its streams also start at air index -2,048, with the alignment run's
+delays.
 
 The expected packets of symbols 0 to 7 of frame 0, all sixteen carriers, come from the reference
 model (``make cases``), so no run goes past symbol 7. The same command writes the packets of the
@@ -70,6 +75,14 @@ frame_end        the alignment run's skew and clock offsets, with fibres of     
                  that symbol (``frameId`` 255, subframe 9, slot 7, symbol 13)
                  and symbols 0 and 1 of frame 0 with identical timestamps, bit
                  for bit; counters as in alignment, ``PACKET_COUNT`` 48
+frame_wrap       the alignment run's skew and clock offsets, the first pulse     R5, the air index
+                 naming frame 1023 and the pulse for frame 0 a frame later:      wrap after a first
+                 every lane takes frame T = 1023 at its first entry              pulse at 1023
+                 (``STATUS`` shows every frame chosen before the pulse for
+                 frame 0), and all sixteen carriers send the last symbol of
+                 frame 1023 and symbols 0 and 1 of frame 0 with identical
+                 timestamps, bit for bit; counters as in frame_end. Long run,
+                 not in sign-off
 offsets          ``LANE_OFFSET`` -1,200 and -3,000 (positions wrap inside        second review
                  symbols 1 and 2), +150 on the latest lane (wraps after the      cases 2 and 5
                  pulse), -614,400 (chooses frame T - 1); the pulse names frame
@@ -143,6 +156,7 @@ run            simulated   Verilator (cpu) simulator      result
 workload       38.6 us     0.9 s           2.0 s          pass
 alignment      38.6 us     1.0 s           2.0 s          pass
 frame_end      52.2 us     1.6 s           2.0 s          pass
+frame_wrap     10,028 us   145 to 204 s    14 to 24 s     pass
 offsets        38.6 us     0.8 s           1.8 s          pass
 reset_rx       45.8 us     1.0 s           2.2 s          pass
 reset_core     45.8 us     1.0 s           2.0 s          pass
@@ -172,6 +186,32 @@ and every packet and symbol line of the workload run is the same in the two simu
 The runs were repeated in Verilator with ``--x-initial unique``, random register starts and seeds
 1 to 4 (backpressure 1 to 12), and all passed.
 
+Long run
+--------
+
+The frame_wrap run checks the step from frame 1023 to frame 0 when the timing unit's first pulse
+names frame 1023. The lanes deliver every sample at its air time, so the end of frame 1023 arrives
+almost a whole frame after that pulse, and the timing unit must count 10,625,000 core cycles from it
+as it would in hardware. Of the two first pulses that the specification asks for, 1023 gives the
+shorter run: after a first pulse naming 1022 the end of frame 1023 comes a frame later, at 20 ms. At
+its first entry each lane sees ``d`` of about -32 to -340 samples (its basic frame and fibre delay),
+far inside half a frame, so it takes frame T = 1023.
+
+Nothing in the design is forced. The bench skips only the idle part of the stimulus: the streams
+start at air index -2,048, about 17 us before the pulse for frame 0, while the clocks run from
+reset. The two pulses are 10,625,000 cycles apart, the timing unit's own frame, so the pulse for
+frame 0 comes in the cycle in which the unit would step to frame 0 by itself. With the bench's
+0.941 ns clock that places the first pulse 1.9 us (230 samples) after the air time of frame 1023,
+which the half-frame margin of the frame choice absorbs.
+
+The run simulates 10.03 ms. ``make frame-wrap`` builds the first bench and runs it in Verilator on
+one thread (build 95 to 145 s, run 145 to 205 s), then in the simulator (14 to 24 s, build
+included), and passes only when both end on ``BENCH PASS``. The target fails when a build or a run
+fails, and ``FRAME_WRAP_EXTRA`` adds plusargs such as ``+inject=frame_end``. Note that Verilator
+keeps its pace of 50 to 69 us a second through the idle frame, while the simulator covers it ten
+times faster. The sign-off command repeats its bench runs for the netlists and the mutants within
+40 s for all runs together, so this run is not in its list.
+
 How each check was seen to fail
 -------------------------------
 
@@ -190,6 +230,9 @@ frame-end packets bit for bit           frame_end,           ``carrier 9 frame-e
                                         frame_end (one       809: got 83, expected a3``
                                         expected bit
                                         flipped)
+frame-end packets, first pulse at 1023  frame_wrap,          ``carrier 9 frame-end symbol beat 50 ... byte
+                                        frame_end, in both   809: got 83, expected a3``
+                                        simulators
 sequence number per carrier             workload, sequence   ``sequence number 0, expected 1``
 header names a carrier                  workload, eaxc       ``eAxC ID 0000, which no carrier has``
 no packet that must not come            workload, never      ``... which must not be sent``
@@ -357,15 +400,11 @@ With ``+corrupt`` the top run fails with ``entry 565 read after entry 564``.
 What is not covered
 -------------------
 
-* The frame_end run sends the last symbol of frame 1023 with the first pulse naming frame 0, whose
-  samples arrive after that pulse because the fibres are longer than a symbol. No run has a first
-  pulse naming frame 1022 or 1023. A lane takes samples from the end of a frame as frame 1023 only
-  once the timing unit has counted half a frame (614,400 samples, 5.3 million core cycles) after a
-  pulse naming 1023. That is about 150 s in Verilator at the bench's 35 us of simulated time a
-  second, and sign-off allows 40 s for all runs together. The timing unit's own step from 1023 to 0
-  without a pulse is covered by its unit bench. The specification's statement (section Frame
-  number) that no symbol before the first pulse is ever sent holds only for samples that arrive
-  before that pulse.
+* A first pulse naming frame 1023 is simulated only by the frame_wrap run, which sign-off does not
+  run, so neither the mutants nor the netlist runs meet it. No run has a first pulse naming frame
+  1022. The timing unit's own step from 1023 to 0 without a pulse is covered by its unit bench. The
+  specification's statement (section Frame number) that no symbol before the first pulse is ever
+  sent holds only for samples that arrive before that pulse.
 * Metastability at a reset edge cannot be shown in RTL simulation. The reset structure is held
   by the sign-off's crossing check instead.
 * The elastic buffer's flush handshake guards are reached only by the elastic buffer unit bench,

@@ -40,7 +40,7 @@ STA_SETTINGS = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK
   CHECK_GRAY_SPREAD_PS=$(GRAY_SPREAD_LIMIT_PS) CHECK_GRAY_DELAY_PS=$(GRAY_DELAY_LIMIT_PS) \
   CHECK_GRAY_BUSES=$(GRAY_BUSES)
 
-.PHONY: own-checks clock-tree-report gray-bus-report slvt-share outline-report scan-shift reset-x
+.PHONY: own-checks clock-tree-report gray-bus-report slvt-share outline-report scan-shift reset-x frame-wrap
 
 own-checks: clock-tree-report gray-bus-report slvt-share outline-report scan-shift reset-x
 
@@ -97,3 +97,30 @@ reset-x:
 	grep '^reset-x' $(CHECKS_BUILD)/reset_x.log || true; \
 	grep -q '^reset-x: PASS' $(CHECKS_BUILD)/reset_x.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "reset-x: FAIL, see $(CHECKS_BUILD)/reset_x.log"; exit 1; fi
+
+# Bench run with the first frame pulse at frame 1023, in Verilator and in the simulator. It simulates
+# 10 ms, so it stays out of the sign-off's bench list. FRAME_WRAP_EXTRA adds plusargs (+inject=...).
+FRAME_WRAP_BUILD ?= $(CHECKS_BUILD)/frame_wrap
+FRAME_WRAP_EXTRA ?=
+VERILATOR ?= verilator
+
+frame-wrap:
+	@rm -rf $(FRAME_WRAP_BUILD) && mkdir -p $(FRAME_WRAP_BUILD)
+	@test -n '$(value four_state_sim)' || { echo "frame-wrap: FAIL: the simulator's command four_state_sim is not defined"; exit 1; }
+	@status=0; \
+	start=$$(date +%s); \
+	$(VERILATOR) --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+	  --Mdir $(FRAME_WRAP_BUILD)/verilator --top-module iwf_tb -o sim -f tb/files.f \
+	  > $(FRAME_WRAP_BUILD)/verilator_build.log 2>&1 || echo "frame-wrap: Verilator build failed"; \
+	built=$$(date +%s); \
+	$(FRAME_WRAP_BUILD)/verilator/sim +test=frame_wrap $(FRAME_WRAP_EXTRA) > $(FRAME_WRAP_BUILD)/verilator.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(FRAME_WRAP_BUILD)/verilator.log && verdict=pass || { verdict=FAIL; status=1; }; \
+	echo "frame_wrap: Verilator $$verdict, build $$((built - start)) s, run $$(( $$(date +%s) - built )) s" \
+	  | tee $(FRAME_WRAP_BUILD)/results.txt; \
+	start=$$(date +%s); \
+	$(call four_state_sim,tb/files.f,iwf_tb) +test=frame_wrap $(FRAME_WRAP_EXTRA) > $(FRAME_WRAP_BUILD)/sim.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(FRAME_WRAP_BUILD)/sim.log && verdict=pass || { verdict=FAIL; status=1; }; \
+	echo "frame_wrap: simulator $$verdict, build and run $$(( $$(date +%s) - start )) s" | tee -a $(FRAME_WRAP_BUILD)/results.txt; \
+	grep -h '^BENCH\|^ERROR' $(FRAME_WRAP_BUILD)/verilator.log $(FRAME_WRAP_BUILD)/sim.log | head -6 || true; \
+	if [ $$status -ne 0 ]; then echo "frame-wrap: FAIL, see $(FRAME_WRAP_BUILD)"; exit 1; fi; \
+	echo "frame-wrap: PASS in both simulators"

@@ -74,8 +74,6 @@ Open:
 - Release: `signoff run --release` compares its figures with the record, and the command takes it
   only as a run of its own, after the recorded one. That run (about three hours) has not been made,
   so release 1.0 is not declared.
-- The frame_end run keeps the timing unit's first pulse at frame 0, so a first pulse that names
-  frame 1022 or 1023 is not simulated (see below).
 
 Weaknesses that no check fails on:
 
@@ -88,9 +86,11 @@ Weaknesses that no check fails on:
   nearly all for real misses at FF; about 1,700 serve endpoints that would meet hold without them,
   put in by the repairs before routing on estimates that scatter about 5 ps either way (runs
   `12-hold-at-global-route` and `15-signoff-record`).
-- The frame_end run sends the last symbol of frame 1023 across the wrap to frame 0, but with the
-  first pulse naming frame 0 and fibres longer than a symbol; a first pulse naming frame 1022 or
-  1023 would need half a frame of simulation before the lanes take the end of frame 1023.
+- The sign-off's bench sends the last symbol of frame 1023 across the wrap to frame 0 only with the
+  first pulse naming frame 0 and fibres longer than a symbol. The run with a first pulse naming
+  frame 1023 simulates a whole frame and stands outside it (`make frame-wrap`, which passes in both
+  simulators), so mutants and netlist runs never see it. A first pulse naming frame 1022 is not
+  simulated.
 - The elastic buffer's flush-handshake guards are reached only by its own unit bench, with a
   synchronizer model that resolves bits late or lengthens one synchronizer; the top-level benches
   never need them. Reset of one side of a buffer alone, which the top never does, can read a stale
