@@ -17,9 +17,10 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/unit.mk
 
-# Every landing: the model and its cases, the sign-off command on the sources, and the flow
-# through placement with its checks, equivalence and the early sign-off
-ci: check-cases model-test bench-signoff flow-ci
+# Every landing: the model and its cases, the sign-off command on the sources, the unit benches, the
+# long frame_wrap run, and the flow through placement with its checks, equivalence and the early
+# sign-off
+ci: check-cases model-test bench-signoff unit frame-wrap flow-ci
 
 # reference model and its generated cases
 cases:
