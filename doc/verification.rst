@@ -161,7 +161,7 @@ offsets        38.6 us     0.8 s           1.8 s          pass
 reset_rx       45.8 us     1.0 s           2.2 s          pass
 reset_core     45.8 us     1.0 s           2.0 s          pass
 reset_cfg      36.6 us     0.9 s           1.7 s          pass
-backpressure   47.6 us     1.1 s           2.0 s          pass
+backpressure   48.1 us     1.1 s           2.0 s          pass
 join           45.6 us     1.3 s           2.8 s          pass
 lane_settings  45.6 us     1.0 s           1.5 s          pass
 stopped_lane   44.7 us     1.2 s           1.0 s          pass
