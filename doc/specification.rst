@@ -392,6 +392,15 @@ review or a failing test, and its commit gives that reason. The outline that goe
 is a die of 474.12 x 317.52 um (150,543 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
 utilization.
 
+Release
+-------
+
+Release 1.0 is the layout built from commit 78326bd with the RTL of df681dd (run ``16-release``):
+``make signoff`` from a clean checkout, with the whole sign-off run as a release, ended SIGNOFF
+PASS, and the project's checks, the clock-tree and Gray-bus reports at SS and FF among them, pass
+on the same layout. Its hand-off views are those in ``views/``. A change to the RTL, the
+constraints or the flow after it makes a new layout, which needs its own release run.
+
 Test stimulus
 -------------
 

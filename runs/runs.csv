@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 13-scan-leaf-order,431bd61,final,0.0566,0,0.0067,2,0,,scan chains in clock-leaf order; placement at six threads; 6600 hold cells; 393 on scan paths; functional pins moved by the ordering (found in run 14)
 14-gate-simulation-miss,2fce56d,signoff,,,,,,,recorded whole run stopped after 27 min: gatesim dl_out bits 37 and 42 miswired by the chain ordering; 11 checks passed before the stop
 15-signoff-record,2d25537,signoff,0.0464,0,0.0072,1,0,150543,whole run with --record: SIGNOFF PASS in 158 min; views at f1e4765; 6742 hold cells; 279.2 mW; IR 1.31/1.33%
+16-release,78326bd,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (30 passed) in 128 min of 179; layout and figures equal run 15's; 6742 hold cells; views rebuilt byte for byte
