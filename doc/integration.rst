@@ -62,9 +62,10 @@ What the views leave out:
 ``make views-compare`` sets a few ports of each interface in the SS and FF models beside flat timing
 of the same layout (netlist, parasitics and the functional constraints), and writes the table
 (``views_compare.txt``) into the hand-off folder. On the release layout (run records Recorded whole
-sign-off of the release layout and Release 1.0, which print the same table), the setup and hold of the 10 compared inputs agree with flat timing within
-9 ps at SS and FF. The latest clock-to-output of the 6 compared outputs reads 15 to 35 ps early and
-the earliest 11 to 32 ps late, which is the 5% derate that the arcs leave out:
+sign-off of the release layout and Release 1.0, which print the same table), the setup and hold of
+the 10 compared inputs agree with flat timing within 9 ps at SS and FF. The latest clock-to-output
+of the 6 compared outputs reads 15 to 35 ps early and the earliest 11 to 32 ps late, which is the 5%
+derate that the arcs leave out:
 
 =================== ============ ============ ============ ============
 output (ps)         model SS     flat SS      model FF     flat FF
@@ -340,9 +341,9 @@ Power and IR drop
 
 At TT with the testbench's sustained workload the block takes 279.2 mW, and the static drop inside
 the block is 1.31% on VDD and 1.33% on VSS (run records Recorded whole sign-off of the release
-layout and Release 1.0). The SRAM power in that analysis is the specification's: 5 mW for each 256x256 SRAM, 3 mW
-for each 256x128 and 2 mW for each register file, 94 mW in all. Since the memories' views are
-typical only, the power figure is an estimate.
+layout and Release 1.0). The SRAM power in that analysis is the specification's: 5 mW for each
+256x256 SRAM, 3 mW for each 256x128 and 2 mW for each register file, 94 mW in all. Since the
+memories' views are typical only, the power figure is an estimate.
 
 The specification allows a static drop of 3% on each rail, measured inside the block from its supply
 pins on the M7 straps to every cell and SRAM pin, and the block takes that whole 3%. In the chip the
