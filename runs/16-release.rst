@@ -80,6 +80,107 @@ equal to ``views/``. ``make views-compare`` on this layout printed the table of 
 ``15-signoff-record`` line for line: inputs within 9 ps of flat timing, clock-to-output within the
 5% derate that the models' arcs leave out.
 
+The table, in ps from the clock edge at the block's pin, without uncertainty:
+
+.. code-block:: text
+
+   port                 clock     figure    model SS   flat SS    diff  model FF   flat FF    diff
+   lane0_data[0]        rx_clk0   setup         29.5      29.9    -0.4     -10.6     -10.4    -0.2
+   lane0_data[0]        rx_clk0   hold          47.3      48.3    -1.0      50.6      51.0    -0.4
+   lane1_header[1]      rx_clk1   setup         33.4      34.8    -1.4      -9.6      -8.4    -1.2
+   lane1_header[1]      rx_clk1   hold          51.1      51.6    -0.5      49.7      49.3     0.4
+   lane3_valid          rx_clk3   setup         84.9      85.1    -0.2       4.8       4.9    -0.1
+   lane3_valid          rx_clk3   hold          -1.3      -0.8    -0.5      45.0      45.3    -0.3
+   m_axis_tready        core_clk  setup          6.6       6.6     0.0     -13.1     -13.1     0.0
+   m_axis_tready        core_clk  hold         191.0     188.9     2.1     139.9     137.6     2.3
+   m_axis_tdata[0]      core_clk  c2q_max      498.9     523.4   -24.5     309.6     324.9   -15.3
+   m_axis_tdata[0]      core_clk  c2q_min      464.1     441.0    23.1     297.6     282.8    14.8
+   m_axis_tvalid        core_clk  c2q_max      592.5     619.2   -26.7     386.7     403.1   -16.4
+   m_axis_tvalid        core_clk  c2q_min      477.8     458.8    19.0     316.6     303.5    13.1
+   s_axil_awvalid       cfg_clk   setup        167.3     166.2     1.1      26.7      25.3     1.4
+   s_axil_awvalid       cfg_clk   hold         123.3     119.3     4.0     132.8     131.8     1.0
+   s_axil_wdata[31]     cfg_clk   setup         -3.4      -9.2     5.8     -55.2     -60.6     5.4
+   s_axil_wdata[31]     cfg_clk   hold         116.6     124.7    -8.1     121.4     127.6    -6.2
+   s_axil_rdata[0]      cfg_clk   c2q_max      613.8     644.3   -30.5     371.4     389.7   -18.3
+   s_axil_rdata[0]      cfg_clk   c2q_min      581.9     553.4    28.5     354.6     337.0    17.6
+   s_axil_arready       cfg_clk   c2q_max      690.0     724.2   -34.2     406.8     426.8   -20.0
+   s_axil_arready       cfg_clk   c2q_min      557.5     541.5    16.0     351.9     340.7    11.2
+   tu_frame_pulse       core_clk  setup         -6.1      -7.9     1.8     -55.8     -58.2     2.4
+   tu_frame_pulse       core_clk  hold         120.2     124.8    -4.6     116.1     119.7    -3.6
+   tu_frame_number[9]   core_clk  setup        -12.2     -15.4     3.2     -60.1     -63.8     3.7
+   tu_frame_number[9]   core_clk  hold         117.1     123.4    -6.3     118.1     123.3    -5.2
+   dl_in[0]             core_clk  setup          3.8       4.3    -0.5     -67.7     -67.5    -0.2
+   dl_in[0]             core_clk  hold         111.8     112.0    -0.2     126.0     126.1    -0.1
+   dl_in[263]           core_clk  setup        -45.0     -44.5    -0.5     -66.3     -66.1    -0.2
+   dl_in[263]           core_clk  hold         143.7     143.9    -0.2     123.4     123.4     0.0
+   dl_out[0]            core_clk  c2q_max      594.1     624.0   -29.9     382.7     401.8   -19.1
+   dl_out[0]            core_clk  c2q_min      560.2     532.7    27.5     366.1     347.9    18.2
+   dl_out[263]          core_clk  c2q_max      647.4     679.3   -31.9     373.6     391.9   -18.3
+   dl_out[263]          core_clk  c2q_min      626.3     595.2    31.1     363.2     345.0    18.2
+
+The inputs' setup and hold agree within 9 ps, the models being written from the same netlist,
+parasitics and budgets; where the few picoseconds come from was not traced.
+Clock-to-output differs by the 5% derate on cells, which the models' arcs leave out: the latest
+reads 15 to 35 ps early and the earliest 11 to 32 ps late. The integration notes ask the chip to
+derate the block's cells as its own.
+
+Clock-tree and Gray-bus reports
+-------------------------------
+
+Excerpts of the project's reports on the final SPEF (``make own-checks``), as in
+``views/clock_and_gray_reports.txt``. Latency at each sink, midway between early and late arrival,
+in ps; limits 80 ps of skew within each clock and in the core and configuration window, 350 ps of
+insertion for ``core_clk`` and the lane clocks.
+
+.. code-block:: text
+
+   SS
+   clock       sinks macros      min     mean      max     skew  insertion result
+   cfg_clk       748      0    275.3    277.1    279.7      4.5          -   PASS
+   core_clk    40311     22    287.3    299.7    321.2     33.9      321.2   PASS
+   rx_clk0      1299      0    136.9    139.8    141.3      4.4      141.3   PASS
+   rx_clk1      1299      0    117.1    119.3    122.8      5.7      122.8   PASS
+   rx_clk2      1299      0    150.8    159.3    163.9     13.1      163.9   PASS
+   rx_clk3      1299      0    182.4    184.8    187.7      5.3      187.7   PASS
+   One window for core_clk and cfg_clk: 41059 sinks within 45.9 ps, limit 80 ps, PASS
+
+   FF
+   clock       sinks macros      min     mean      max     skew  insertion result
+   cfg_clk       748      0    204.0    206.0    208.6      4.6          -   PASS
+   core_clk    40311     22    194.3    207.2    221.9     27.6      221.9   PASS
+   rx_clk0      1299      0     92.0     93.6     95.3      3.2       95.3   PASS
+   rx_clk1      1299      0     75.3     77.5     84.0      8.7       84.0   PASS
+   rx_clk2      1299      0     97.0    107.5    111.3     14.3      111.3   PASS
+   rx_clk3      1299      0    126.0    128.5    135.5      9.5      135.5   PASS
+   One window for core_clk and cfg_clk: 41059 sinks within 27.6 ps, limit 80 ps, PASS
+
+Gray-coded pointers of the elastic buffers, in ps; limits 250 ps of spread and 700 ps from the
+source to the first synchronizer flop:
+
+.. code-block:: text
+
+   SS
+   bus                                          bits     spread      delay  result
+   lanes[0].buffer read pointer                    4       30.2      135.4  PASS
+   lanes[0].buffer write pointer                   4       35.5      133.8  PASS
+   lanes[1].buffer read pointer                    4       22.4      106.4  PASS
+   lanes[1].buffer write pointer                   4       42.7      147.2  PASS
+   lanes[2].buffer read pointer                    4       23.3      102.8  PASS
+   lanes[2].buffer write pointer                   4       30.6      133.8  PASS
+   lanes[3].buffer read pointer                    4       22.9      102.4  PASS
+   lanes[3].buffer write pointer                   4       31.3      132.4  PASS
+
+   FF
+   bus                                          bits     spread      delay  result
+   lanes[0].buffer read pointer                    4       12.8       64.2  PASS
+   lanes[0].buffer write pointer                   4       14.2       62.5  PASS
+   lanes[1].buffer read pointer                    4        9.0       49.6  PASS
+   lanes[1].buffer write pointer                   4       17.5       68.7  PASS
+   lanes[2].buffer read pointer                    4        8.5       47.9  PASS
+   lanes[2].buffer write pointer                   4       12.3       62.6  PASS
+   lanes[3].buffer read pointer                    4        9.4       48.7  PASS
+   lanes[3].buffer write pointer                   4       12.8       61.7  PASS
+
 Sign-off
 --------
 
