@@ -19,3 +19,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14-gate-simulation-miss,2fce56d,signoff,,,,,,,recorded whole run stopped after 27 min: gatesim dl_out bits 37 and 42 miswired by the chain ordering; 11 checks passed before the stop
 15-signoff-record,2d25537,signoff,0.0464,0,0.0072,1,0,150543,whole run with --record: SIGNOFF PASS in 158 min; views at f1e4765; 6742 hold cells; 279.2 mW; IR 1.31/1.33%
 16-release,78326bd,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (30 passed) in 128 min of 179; layout and figures equal run 15's; 6742 hold cells; views rebuilt byte for byte
+17-release-repeat,07bcf23,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release on a fresh machine: SIGNOFF PASS (29 passed; lock N/A in the clone and passed on the checkout) in 172 min of 246; figures equal run 16's; views rebuilt byte for byte

@@ -7,13 +7,17 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status: release 1.0, signed off.** The RTL is frozen at commit df681dd. Release 1.0 is the
-layout of run `16-release`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-78326bd built every stage from the sources, ran the project's checks and the hand-off, and ended
-with one whole `signoff run signoff/iwf.toml --release` (2 hours 8 minutes on 12 cores) that
-printed SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults had nothing to
-judge; its record check found every figure equal to the record of run `15-signoff-record`. Later
-commits change benches, make targets and documents only, not the layout's inputs.
+**Status: release 1.0, signed off.** The RTL is frozen at commit df681dd. Release 1.0 is the layout
+of run `16-release`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 78326bd built
+every stage from the sources, ran the project's checks and the hand-off, and ended with one whole
+`signoff run signoff/iwf.toml --release` (2 hours 8 minutes on 12 cores) that printed SIGNOFF PASS:
+30 checks passed, and frozen, antenna, levels and faults had nothing to judge; its record check
+found every figure equal to the record of run `15-signoff-record`. Later commits change benches,
+make targets and documents only, not the layout's inputs. Run `17-release-repeat` repeated the same
+command in a fresh clone of commit 07bcf23, which carries this declaration, and again printed
+SIGNOFF PASS (29 passed; the clone had no locked copy of the limits beside it, so the lock check had
+nothing to compare, and it passes on a checkout of the same commit) with every figure equal to run
+`16-release`'s.
 
 ![routed layout](doc/images/routed.png)
 
