@@ -20,6 +20,14 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_6
 # Congestion-prone small cells, scan and gate cells (scan is swapped in after the floorplan),
 # and the flop without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+# Clock gating (release 1.1): CLOCK_GATING holds the gate cell, the fewest register bits that share
+# an enable and the most behind one gate; empty in release 1.0. Registers already behind the RTL's
+# own gates get none, so that no gate stands behind another.
+set clock_gating [expr {[info exists env(CLOCK_GATING)] ? [string trim $env(CLOCK_GATING)] : ""}]
+if {$clock_gating ne ""} {
+  lassign $clock_gating gate_cell gate_min_bits gate_max_bits
+  unset_dont_use $gate_cell
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers keep their names and polarity for the equivalence check and sign-off
@@ -34,6 +42,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # priced at a quarter of the default leakage penalty, which the 28% cap easily allows
 set_layout_estimate -figures {derate 0.05 leak_price 0.01}
 
+if {$clock_gating ne ""} {
+  set_clock_gating -cells $gate_cell -min_bits $gate_min_bits -max_bits $gate_max_bits -not_behind_gates
+}
+
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
@@ -41,3 +53,5 @@ report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
 write_netlist -flat $out_dir/iwf.v
+# hints for the equivalence check on the gated registers, with the stages
+if {$clock_gating ne ""} { write_hints $out_dir/hints }
