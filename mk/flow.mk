@@ -6,7 +6,22 @@ ifndef SYNTHESIS
 include tools/tools.mk
 endif
 
+# Release: 1.1, the default, clocks the registers of load-enabled words through clock gates that
+# synthesis infers (specification, Clocking, Register clock gating); 1.0 builds release 1.0's
+# layout, without them, into a folder of its own. Both come from the same RTL.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.1)
 FLOW_BUILD ?= $(CURDIR)/build/flow
+# gate cell, fewest bits behind one enable, most bits behind one gate
+CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 16
+else ifeq ($(RELEASE),1.0)
+FLOW_BUILD ?= $(CURDIR)/build/flow-1.0
+CLOCK_GATING =
+else
+$(error RELEASE is 1.1 or 1.0, not $(RELEASE))
+endif
+# the equivalence check follows synthesis by its stages, and by its hints once it gates clocks
+SYNTH_HINTS = $(FLOW_BUILD)/synth/$(if $(CLOCK_GATING),hints,stages)
 FLOW_THREADS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ORFS_RESULTS = $(FLOW_BUILD)/results/asap7/iwf/base
@@ -34,12 +49,18 @@ endef
 .PHONY: synth floorplan place early equivalence equivalence-final flow-ci flow-picture
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc /opt/signoff/sdc.tcl $(STAMPS)/release.txt
+# the release's synthesis settings, a file rewritten only when they change
+$(STAMPS)/synth.sum: $(STAMPS)/release.txt
+$(STAMPS)/release.txt: FORCE_STAMP
+	@mkdir -p $(@D)
+	@echo "release $(RELEASE), clock gating: $(or $(CLOCK_GATING),none)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(FLOW_BUILD)/synth/iwf.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FLOW_BUILD)/synth
-	rm -rf $(FLOW_BUILD)/synth/stages
-	NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS) $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_FILES) \
+	rm -rf $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/synth/hints
+	CLOCK_GATING='$(CLOCK_GATING)' NUM_CORES=$(FLOW_THREADS) $(SYNTHESIS) $(FLOW_BUILD)/synth constraints/func.sdc $(RTL_FILES) \
 	  > $(FLOW_BUILD)/synth/synth.log 2>&1 || (tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack)' $(FLOW_BUILD)/synth/results.txt
 synth: $(FLOW_BUILD)/synth/iwf.v
@@ -84,12 +105,12 @@ early: $(FLOW_BUILD)/placed.def
 
 # Equivalence of the placed netlist with the RTL, with scan held off
 equivalence: $(FLOW_BUILD)/placed.def
-	$(call equivalence_check,$(FLOW_BUILD)/equivalence,$(ORFS_RESULTS)/3_place.v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES))
+	$(call equivalence_check,$(FLOW_BUILD)/equivalence,$(ORFS_RESULTS)/3_place.v,$(SYNTH_HINTS),$(RTL_FILES))
 
 # Equivalence of the final netlist with the RTL. The scan chain ordering after the tree rewires
 # nets, and its first version moved functional pins that only this and the sign-off could see.
 equivalence-final: $(FLOW_BUILD)/final.def
-	$(call equivalence_check,$(FLOW_BUILD)/equivalence_final,$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES))
+	$(call equivalence_check,$(FLOW_BUILD)/equivalence_final,$(FLOW_BUILD)/final.v,$(SYNTH_HINTS),$(RTL_FILES))
 
 # What CI runs: placement with its checks, the floorplan check, early sign-off and equivalence
 flow-ci: $(FLOW_BUILD)/check_floorplan.ok early equivalence
