@@ -23,8 +23,63 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Leaves for the SRAMs of a gated tree: nets below the root, through the tree's buffers, that drive
+# flip-flops or the clock gates that synthesis inferred (clockgate$*), and that arrive at the slow
+# corner no earlier than SRAM_CLOCK_LEAD ps before the median flip-flop leaf and no later than
+# SRAM_CLOCK_WINDOW ps after it. Around the ring SRAMs nearly every register stands behind a gate,
+# so the nets that feed the gates are the nearest leaves; they arrive a gate's delay ahead of the
+# registers, which the SRAMs' 50 ps hold time on their inputs welcomes. The bounds keep out nets
+# high in the tree (an SRAM hung there widened the skew to 98 ps in a trial) and late ones (which
+# needed hold cells on the write data). The bounds widen until a leaf is in them.
+proc timed_leaves {root} {
+  estimate_parasitics -placement
+  set flop_arrivals {}
+  set candidates {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set flops 0
+    set gates 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+      } elseif {[string match *DF* $master]} {
+        incr flops
+      } elseif {[string match ICG* $master] && [string match {clockgate$*} [$inst getName]]} {
+        incr gates
+      }
+    }
+    if {!$flops && !$gates} continue
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+    if {$flops} { lappend flop_arrivals $arrival }
+    lappend candidates [list $current $arrival]
+  }
+  if {![llength $flop_arrivals]} { return [lmap item $candidates { lindex $item 0 }] }
+  set sorted [lsort -real $flop_arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set lead $::env(SRAM_CLOCK_LEAD)
+  set late $::env(SRAM_CLOCK_WINDOW)
+  while {$lead < 1000} {
+    set kept [lmap item $candidates {
+      set arrival [lindex $item 1]
+      if {$arrival >= $median - $lead && $arrival <= $median + $late} { lindex $item 0 } else continue
+    }]
+    if {[llength $kept]} { return $kept }
+    set lead [expr {$lead * 2}]
+    set late [expr {$late * 2}]
+  }
+  return {}
+}
+
 # Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest register leaf of its clock, so that it is clocked with the registers around it
+# nearest register leaf of its clock, so that it is clocked with the registers around it.
+# SRAM_CLOCK_LEAF = timed takes the nearest of the leaves that timed_leaves keeps.
 proc hang_sram_clocks {} {
   set block [ord::get_db_block]
   set pins_of {}
@@ -38,7 +93,12 @@ proc hang_sram_clocks {} {
     lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] found x y
     set best ""
     set best_distance 0
-    foreach leaf [clock_leaves $root] {
+    if {$::env(SRAM_CLOCK_LEAF) eq "timed"} {
+      set leaves [timed_leaves $root]
+    } else {
+      set leaves [clock_leaves $root]
+    }
+    foreach leaf $leaves {
       set driver [$leaf getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] dx dy
@@ -229,9 +289,14 @@ set_max_delay [expr {$shift_path + 1030}] -ignore_clock_latency -from [get_ports
 # its copy for the timing input is clocked by core_clk, whose leaves there come about 70 ps later
 # at SS. The functional mode checks no removal on reset inputs, so run 11 met its other paths and
 # missed this one by 1.5 ps at SS. The bound is that offset and the hold uncertainty, with margin;
-# the timer adds the flop's removal time.
-unset_path_exceptions -hold -from [get_ports cfg_rst_n]
-set_min_delay 80 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [all_registers -clock core_clk -async_pins]
+# the timer adds the flop's removal time. SHIFT_REMOVAL_PORTS names the reset inputs so bounded:
+# cfg_rst_n in release 1.0; in release 1.1 also core_rst_n and rx_rst_n*, whose core-domain
+# synchronizers a trial layout clocked 30 ps after the core_clk mean, which missed shift-mode removal
+# by 10 ps at FF.
+foreach port $::env(SHIFT_REMOVAL_PORTS) {
+  unset_path_exceptions -hold -from [get_ports $port]
+  set_min_delay 80 -ignore_clock_latency -from [get_ports $port] -to [all_registers -clock core_clk -async_pins]
+}
 
 # Hold repair may use the delay cells, which the earlier stages leave out with the other small cells
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

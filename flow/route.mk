@@ -2,6 +2,12 @@
 # settings of the earlier stages so that a change here starts the flow at the clock tree
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# The release that the layout builds (mk/flow.mk passes it)
+RELEASE ?= 1.1
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE is 1.1 or 1.0, not $(RELEASE))
+endif
+
 # Clock tree
 # SRAM clock pins come off the tree while it is built, and the constraints are read again once it
 # stands, so that the port budgets count from its mean arrival; repair then runs in the hook.
@@ -10,8 +16,25 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the insertion under the specification's 350 ps across the die; they are about
 # 1% of the cells
-export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+CTS_ARGS_1.0 = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
+# Release 1.1: the clock gates make the builder balance gated branches against free ones, and
+# without a bound it and the repairs after it spend skew on the gates' enable paths (98 ps in
+# core_clk in a trial, against the specification's 80); the bound leaves room for routing.
+CTS_ARGS_1.1 = $(CTS_ARGS_1.0) -max_skew 40
+export CTS_ARGS = $(CTS_ARGS_$(RELEASE))
+# SRAM clock pins hang on the nearest register leaf (1.0), or on the nearest register or gate leaf
+# that arrives at most the lead before and the window after the registers' median leaf (1.1, see
+# clock_finish.tcl)
+SRAM_CLOCK_LEAF_1.0 = nearest
+SRAM_CLOCK_LEAF_1.1 = timed
+export SRAM_CLOCK_LEAF = $(SRAM_CLOCK_LEAF_$(RELEASE))
+export SRAM_CLOCK_WINDOW = 5
+# Reset inputs whose shift-mode removal into core_clk registers the repairs bound (clock_finish.tcl)
+SHIFT_REMOVAL_PORTS_1.0 = cfg_rst_n
+SHIFT_REMOVAL_PORTS_1.1 = cfg_rst_n core_rst_n rx_rst_n*
+export SHIFT_REMOVAL_PORTS = $(SHIFT_REMOVAL_PORTS_$(RELEASE))
+export SRAM_CLOCK_LEAD = 35
 # Hold margin: the flow's view of hold read 3.5 ps better than the sign-off's in run 10, on other
 # extracted wires. Setup margin: the FFT rotators' multipliers fill the period at the slow corner, so
 # the tree and global-route repairs leave them room that a small change upstream does not use up;

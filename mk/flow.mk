@@ -13,7 +13,10 @@ RELEASE ?= 1.1
 ifeq ($(RELEASE),1.1)
 FLOW_BUILD ?= $(CURDIR)/build/flow
 # gate cell, fewest bits behind one enable, most bits behind one gate
-CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 16
+CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 12
+# The outline, macros and pins of release 1.0, which the RTL freeze fixed: the floorplan is sized
+# from release 1.0's synthesized cell area with scan flops, not from the smaller gated netlist's
+FLOORPLAN_ARGS = --cell-area 29370.4
 else ifeq ($(RELEASE),1.0)
 FLOW_BUILD ?= $(CURDIR)/build/flow-1.0
 CLOCK_GATING =
@@ -31,7 +34,7 @@ ORFS_REPORTS = $(FLOW_BUILD)/reports/asap7/iwf/base
 # that has no scan twin
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) RELEASE=$(RELEASE) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*'
 # Clock tree onwards: the stage settings of flow/route.mk, which reads flow/config.mk
 ORFS_LATE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
@@ -54,7 +57,7 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc 
 $(STAMPS)/synth.sum: $(STAMPS)/release.txt
 $(STAMPS)/release.txt: FORCE_STAMP
 	@mkdir -p $(@D)
-	@echo "release $(RELEASE), clock gating: $(or $(CLOCK_GATING),none)" > $@.new
+	@echo "release $(RELEASE), clock gating: $(or $(CLOCK_GATING),none), floorplan: $(or $(FLOORPLAN_ARGS),from the netlist)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(FLOW_BUILD)/synth/iwf.v: $(STAMPS)/synth.sum
