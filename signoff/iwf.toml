@@ -124,3 +124,10 @@ reason = "registers are 32 bits at word addresses, so the byte address bits are 
 top = "iwf_extra_tb"
 files = ["tb/iwf_extra_tb.sv"]
 plusargs = ["+test=lane_header", "+test=axi_stall", "+test=lag_rejoin", "+test=lag_limit_rejoin"]
+
+# Release 1.1: standard-cell power at TT on the bench workload, the SRAMs' share aside (release 1.0:
+# 107.8 mW). The specification's Clocking section, Register clock gating, derives it.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 90
