@@ -73,6 +73,64 @@ own synchronized copy of each ``rx_rst_n``.
 In scan shift mode (``test_mode`` = 1) the reset synchronizers pass the reset input straight through,
 and clock gates are enabled through their test pin by ``scan_en``.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocks the registers of load-enabled words through clock gates that synthesis infers
+from the frozen RTL; release 1.0 has only the RTL's own gates. The plan:
+
+* Which registers. Every register bit whose RTL keeps its value under a load enable, where at
+  least 8 bits share the enable, in every domain. Registers already behind the RTL's own gates (the
+  FFT's nine, the ring read's word, group and output gates) get none, so that no gate stands behind
+  another. Synthesis keeps the multiplexer where the enable is late at the slow corner, untimed, or
+  starts a path that the constraints except: that leaves the elastic buffers' words (4,256 bits,
+  read across the crossing), 1,464 bits of the write assemblers and the scheduler's rejoin indices
+  among 5,443 bits with a multiplexer.
+* Gate cell and strength. ``ICGx2_ASAP7_75t_SL``, the smallest gate that drives 12 registers with a
+  clock-pin slew within the limits, in SLVT as the tree's buffers are. At most 12 bits stand behind
+  one gate, so that the gate drives its registers without a buffer behind it: it stands at the leaf
+  level of the tree in place of a leaf buffer's load. A trial with 16 bits got a buffer behind 954
+  of its 974 gates, two more tree levels, 24 ps more insertion at the builder's estimate and 11,569
+  hold cells.
+* Test and reset. Synthesis ties the gates' test enable low; after the floorplan it joins
+  ``scan_en``, as the RTL's own gates' does, so every gate is open in shift and the chains pass
+  through the gated registers. Registers with a synchronous reset keep it through their gate: the
+  equivalence checks and the gate-level runs from random starts show the reset reaching them.
+* Where the gates sit. The tree builder takes each gate as a sink and balances its branch against
+  the free ones, with a skew bound of 40 ps. The SRAMs' clock pins, which come off the tree while it
+  is built, hang on the nearest leaf, a gate's feed among them, that arrives no more than 35 ps
+  before and 5 ps after the registers' median leaf: near the ring SRAMs nearly every register is
+  gated, and the nearest plain register leaf was either high in the tree or late.
+* The outline, macros and pins stay those of release 1.0: the floorplan is sized from release 1.0's
+  cell area, not from the smaller gated netlist.
+
+The gates' enables are captured at the gate's clock pin, a gate's delay ahead of its registers, and
+are timed as clock-gating checks in setup and hold.
+
+Synthesis gives 1,337 gates for 14,694 register bits:
+
+======================= ====== ====== ============= ============= =============
+group                   bits   gates  1.0 registers enabled       expected
+                                      (mW)          cycles        saving (mW)
+======================= ====== ====== ============= ============= =============
+lane write assemblers   11,848 1,088  14.66         23.4%         11.04
+compressor              1,290  110    1.61          3.7%          1.56
+lane front ends         924    80     0.52          59.3%         0.25
+packet records, queue   145    15     0.19          0 to 0.1%     0.19
+packet output slice     290    26     0.41          100%          0.01
+registers, reader,      197    18     0.18          0 to 100%     0.15
+packet headers
+all                     14,694 1,337  17.57                       13.20
+======================= ====== ====== ============= ============= =============
+
+The expected saving of a group is release 1.0's power of its registers (sign-off ``power``, run
+``16-release``'s layout, per instance) times the share of cycles in which its gates stay shut, plus
+its enable multiplexers' power (0.19 mW in all), as the bench workload drives them in a trial layout
+of this plan. It leaves out the gates' own power, about 1.4 uW each (1.9 mW), and the clock tree:
+with the gates at the leaves, the tree above them runs every cycle as before. The expectation,
+107.8 less 13.2 plus 1.9 mW, is 96.5 mW of standard-cell power, above the 90 mW target of release
+1.1; the measured figures and the attempts are in the run records.
+
 What a reset of one domain alone does:
 
 * ``rx_rst_nL`` drops lane ``L``'s lock, flushes its elastic buffer from both sides and clears its
