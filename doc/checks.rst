@@ -34,6 +34,10 @@ Checks and limits
      - each Gray pointer of each lane buffer (write and read side), from the source register to the
        first stage of its synchronizer, at SS and FF
      - bit-to-bit arrival spread at most 250 ps, source to first synchronizer flop at most 700 ps
+   * - ``gate-enable-report``
+     - the worst setup and hold paths into the enable pins of the clock gates, inferred and
+       instantiated, of the routed layout at SS and FF, one session each
+     - no negative slack (the functional constraints' own margins), and at least one gate
    * - ``slvt-share``
      - SLVT cells over all standard cells of the routed DEF (or a netlist)
      - at most 28%
@@ -75,6 +79,13 @@ from the launching clock's edge. The clock part of each arrival is taken midway 
 late, so that skew between the source registers counts and the derates on the clock path that the
 bits share do not. The number of buses must be eight, and a clock whose port's net still reaches a
 source or synchronizer register has no tree and fails the report.
+
+Clock-gate enables. The functional constraints are read as for the clock tree, with the extracted
+parasitics. The enable pins are the ``ENA`` pins of every ``ICG`` cell; a gate's enable is captured
+at the gate's clock pin, a gate's delay ahead of its registers. For setup and for hold the worst
+paths into these pins are listed, five for each clock, with their start points. The report names
+how many enable pins belong to gates that synthesis inferred (``clockgate$*``). It fails on a
+negative slack, on a layout with no enable pin, and when no setup or no hold path reaches them.
 
 SLVT share. Cells are counted by their threshold flavour (``_R``, ``_L``, ``_SL``, ``_SRAM``). Tap,
 fill and decap cells and the SRAMs are not counted. A cell of any other name fails the check.
@@ -139,6 +150,10 @@ after a stock clock tree.
    * -
      - a placed layout before clock tree synthesis
      - FAIL, no tree on the pointers' clocks
+   * - ``gate-enable-report``
+     - release 1.1's routed layout with the functional constraints' ``core_clk`` period cut from
+       941 to 500 ps
+     - FAIL at SS, the 5 listed core_clk enable paths at -267.9 to -260.3 ps
    * - ``slvt-share``
      - a netlist with every RVT cell renamed to SLVT
      - FAIL, 98.2%

@@ -28,6 +28,8 @@ INSERTION_CLOCKS = core_clk rx_clk*
 WINDOW_CLOCKS = core_clk cfg_clk
 PORT_GROUPS = tu_* dl_* m_axis_* s_axil_* lane*
 GRAY_BUSES = 8
+# worst clock-gate enable paths listed for setup and for hold
+GATE_PATHS = 5
 
 # The core is sized on whole rows and sites, which moves the aspect by less than this (percent)
 OUTLINE_ASPECT_TOLERANCE = 1
@@ -38,11 +40,11 @@ STA_SETTINGS = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK
   CHECK_PORT_OFFSET_PS=$(PORT_OFFSET_LIMIT_PS) CHECK_INSERTION_CLOCKS='$(INSERTION_CLOCKS)' \
   CHECK_WINDOW_CLOCKS='$(WINDOW_CLOCKS)' CHECK_PORT_GROUPS='$(PORT_GROUPS)' \
   CHECK_GRAY_SPREAD_PS=$(GRAY_SPREAD_LIMIT_PS) CHECK_GRAY_DELAY_PS=$(GRAY_DELAY_LIMIT_PS) \
-  CHECK_GRAY_BUSES=$(GRAY_BUSES)
+  CHECK_GRAY_BUSES=$(GRAY_BUSES) CHECK_GATE_PATHS=$(GATE_PATHS)
 
-.PHONY: own-checks clock-tree-report gray-bus-report slvt-share outline-report scan-shift reset-x frame-wrap
+.PHONY: own-checks clock-tree-report gray-bus-report gate-enable-report slvt-share outline-report scan-shift reset-x frame-wrap
 
-own-checks: clock-tree-report gray-bus-report slvt-share outline-report scan-shift reset-x
+own-checks: clock-tree-report gray-bus-report gate-enable-report slvt-share outline-report scan-shift reset-x
 
 # $(call corner_report,NAME,SCRIPT): one session a corner; both must pass and end on their verdict
 define corner_report
@@ -65,6 +67,10 @@ clock-tree-report:
 
 gray-bus-report:
 	$(call corner_report,gray-bus-report,scripts/gray_bus_report.tcl)
+
+# Clock-gate enables: worst setup and hold paths into the gates' enable pins, on extracted parasitics
+gate-enable-report:
+	$(call corner_report,gate-enable-report,scripts/gate_enable_report.tcl)
 
 slvt-share:
 	@mkdir -p $(CHECKS_BUILD)
