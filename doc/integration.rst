@@ -8,6 +8,23 @@ runs straight through the block from south to north. What the ports carry is in 
 specification, and the function behind them in the specification. This note says what the chip must
 provide and what it may rely on.
 
+Release 1.1
+-----------
+
+Release 1.1 (specification, Release) is release 1.0's RTL with 1,337 clock gates that synthesis
+infers for load-enabled registers. For the chip it changes:
+
+* Nothing in the outline (474.12 x 317.52 um), the supply pins, the pin regions or any pin's
+  edge and layer. The pin placer placed the pins anew within the same regions, though: 915 of
+  1,107 signal pins moved against release 1.0's pin order, by a median of 0.5 um, and by up to
+  68 um in lane 2, 95 um among the resets and 184 um among the ``m_axis`` pins. Take
+  ``views/iwf_pins.csv`` and ``views/iwf.lef`` of the release that the chip builds with. Holding
+  release 1.0's pin positions in release 1.1 is open.
+* In shift mode (``scan_en`` = 1) every gate is open through its test pin, as the RTL's own gates
+  were, so the chains and their lengths are unchanged.
+* The timing models, netlist and parasitics are those of the new layout. The views-compare table
+  and the power figures below are release 1.0's unless they name release 1.1.
+
 Hand-off views
 --------------
 

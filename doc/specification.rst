@@ -40,7 +40,8 @@ ring                        2,048 samples (16.7 us)   256 words of 8 samples
 =========================== ========================= ==========================================
 
 The block synthesizes to about 170,000 cells at 16 carriers (169,927 cells and 46,233 registers for
-the frozen RTL), and sign-off allows twice that. The count is set by the FFT's flops at their
+the frozen RTL), and sign-off allows twice that. Release 1.1's synthesis, with inferred clock gates
+in place of most enable multiplexers, gives 156,755 cells for the same 46,233 registers. The count is set by the FFT's flops at their
 width and by the kit's flops, which have only an inverted output. Each register therefore carries an
 inverter, because register polarity is kept for the equivalence checks, and most carry an enable
 multiplexer. The carriers add little, so at 12 carriers the count would still be near 150,000. The
@@ -437,6 +438,11 @@ in one window. Each ``rx_clk`` tree is local to its lane. The power grid has M1 
 straps, macro grids over the SRAMs and M7 straps that carry the block's supply pins. Signals route
 on M2 to M7.
 
+In release 1.1 the inferred clock gates stand at the leaf level of the core and lane trees, each
+driving its registers without a buffer behind it, and the SRAM clock pins hang on the nearest
+register leaf or gate feed that arrives between 35 ps before and 5 ps after the registers' median
+leaf (Clocks and resets, Register clock gating). The tree builder's skew is bounded at 40 ps.
+
 The sixteen scan chains each stay in one clock domain (0 to 10 on ``core_clk``, 11 on ``cfg_clk``,
 12 to 15 on the lane clocks). They are stitched by location after the first placement and put in
 clock-leaf order once the tree stands, so that a shift path rarely crosses two leaves and needs no
@@ -456,8 +462,15 @@ Release
 Release 1.0 is the layout built from commit 78326bd with the RTL of df681dd (run ``16-release``):
 ``make signoff`` from a clean checkout, with the whole sign-off run as a release, ended SIGNOFF
 PASS, and the project's checks, the clock-tree and Gray-bus reports at SS and FF among them, pass
-on the same layout. Its hand-off views are those in ``views/``. A change to the RTL, the
-constraints or the flow after it makes a new layout, which needs its own release run.
+on the same layout. ``make final RELEASE=1.0`` builds that layout from main, equal to it file by
+file (run ``18-release-1.0-variant``). A change to the RTL, the constraints or the flow after it
+makes a new layout, which needs its own release run.
+
+Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final`` builds by
+default. It is not released: its standard-cell power misses the 90 mW target (sign-off
+configuration, goal ``standard_cell_power_mw``; listed as pending with the best of three attempts),
+and the whole recorded sign-off of its layout is run ``20-gated-record``. The hand-off views in
+``views/`` are release 1.1's; release 1.0's are those of commit 78326bd.
 
 Test stimulus
 -------------

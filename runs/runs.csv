@@ -20,3 +20,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15-signoff-record,2d25537,signoff,0.0464,0,0.0072,1,0,150543,whole run with --record: SIGNOFF PASS in 158 min; views at f1e4765; 6742 hold cells; 279.2 mW; IR 1.31/1.33%
 16-release,78326bd,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (30 passed) in 128 min of 179; layout and figures equal run 15's; 6742 hold cells; views rebuilt byte for byte
 17-release-repeat,07bcf23,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release on a fresh machine: SIGNOFF PASS (29 passed; lock N/A in the clone and passed on the checkout) in 172 min of 246; figures equal run 16's; views rebuilt byte for byte
+18-release-1.0-variant,37d77e3,final,0.0452,0,0.0072,,0,,make final RELEASE=1.0 from main at b6d1c3a and 37d77e3; every stage equal to run 16's layout file by file; 6742 hold cells
+19-clock-gating-trials,0d98374,final,0.0486,0,0.0078,,0,,six trials of the gating settings and two power attempts; standard-cell power 96.59 (trial 4) 94.28 (A) 93.90 (B) mW against 90
