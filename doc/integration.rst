@@ -34,27 +34,27 @@ are also kept in ``views/``, each with a first line that names its generator. ``
 them there from the last hand-off, and the sign-off command's rebuilt check holds the committed
 copies equal to the ones just built. The GDS, netlist and parasitics are build outputs only.
 
-===================== ============================ ==================================================
-view                  file                         how it is made
-===================== ============================ ==================================================
-layout                ``iwf.gds``                  the final DEF streamed out and merged with the
-                                                   standard cells' layouts
-abstract              ``iwf.lef`` (``views/``)     outline, signal pins on their layers, supply pins
-                                                   on the M7 straps, and obstructions over M1 to M7
-timing models         ``iwf_ss.lib``,              functional mode from the routed block with its
-                      ``iwf_tt.lib``,              parasitics, one session for each corner (SS 0.63 V
-                      ``iwf_ff.lib`` (``views/``)  100 C, TT 0.70 V 25 C, FF 0.77 V 0 C)
-netlist               ``iwf.v``                    final netlist with scan chains and SRAM instances
-parasitics            ``iwf_max.spef``,            the extraction of the final layout, named by
-                      ``iwf_min.spef``             corner
-constraints           ``iwf_func.sdc``,            each mode's constraints with their comments, and
-                      ``iwf_shift.sdc``            each clock's mean arrival resolved to a register
-                                                   clock pin of this layout
-pin order             ``iwf_pins.csv`` (``views/``) every signal pin with its interface, edge, layer
-                                                   and position, from the final DEF
-reports               ``clock_tree.rpt``,          the project's clock-tree and Gray-bus reports at
-                      ``gray_bus.rpt``             SS and FF
-===================== ============================ ==================================================
+===================== ================================ ==================================================
+view                  file                             how it is made
+===================== ================================ ==================================================
+layout                ``iwf.gds``                      the final DEF streamed out and merged with the
+                                                       standard cells' layouts
+abstract              ``iwf.lef`` (``views/``)         outline, signal pins on their layers, supply pins
+                                                       on the M7 straps, and obstructions over M1 to M7
+timing models         ``iwf_ss.lib``,                  functional mode from the routed block with its
+                      ``iwf_tt.lib``,                  parasitics, one session for each corner (SS 0.63 V
+                      ``iwf_ff.lib`` (``views/``)      100 C, TT 0.70 V 25 C, FF 0.77 V 0 C)
+netlist               ``iwf.v``                        final netlist with scan chains and SRAM instances
+parasitics            ``iwf_max.spef``,                the extraction of the final layout, named by
+                      ``iwf_min.spef``                 corner
+constraints           ``iwf_func.sdc``,                each mode's constraints with their comments, and
+                      ``iwf_shift.sdc``                each clock's mean arrival resolved to a register
+                                                       clock pin of this layout
+pin order             ``iwf_pins.csv`` (``views/``)    every signal pin with its interface, edge, layer
+                                                       and position, from the final DEF
+reports               ``clock_tree.rpt``,              the project's clock-tree and Gray-bus reports at
+                      ``gray_bus.rpt``                 SS and FF
+===================== ================================ ==================================================
 
 What the views leave out:
 

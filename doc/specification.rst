@@ -119,8 +119,7 @@ compressor              1,290  110    1.61          3.7%          1.56
 lane front ends         924    80     0.52          59.3%         0.25
 packet records, queue   145    15     0.19          0 to 0.1%     0.19
 packet output slice     290    26     0.41          100%          0.01
-registers, reader,      197    18     0.18          0 to 100%     0.15
-packet headers
+registers, reader, etc. 197    18     0.18          0 to 100%     0.15
 all                     14,694 1,337  17.57                       13.20
 ======================= ====== ====== ============= ============= =============
 

@@ -29,10 +29,11 @@ the layout of run ``16-release``), file by file:
 
 The flow figures are therefore run ``16-release``'s:
 
+Synthesis gave 169,927 cells, 46,233 registers, 73,793 um2.
+
 ============================== ============ ============= =========
 stage (flow, slow corner)      setup WNS    hold WNS      hold cells
 ============================== ============ ============= =========
-synthesis                      169,927 cells, 46,233 registers, 73,793 um2
 placement, ideal clocks        -37.3 ps     -5.4 ps
 clock tree                     +23.0 ps     +8.2 ps       4,875
 global route                   +39.0 ps     +7.9 ps

@@ -57,10 +57,11 @@ Trials of the gating settings
 Flow of trial 6
 ---------------
 
+Synthesis gave 156,755 cells, 46,233 registers, 72,429 um2, 1,337 gates.
+
 ============================== ============ ============= =========
 stage (flow, slow corner)      setup WNS    hold WNS      hold cells
 ============================== ============ ============= =========
-synthesis                      156,755 cells, 46,233 registers, 72,429 um2, 1,337 gates
 placement, ideal clocks        -39.0 ps     -6.1 ps
 clock tree                     +27.7 ps     +7.8 ps       4,490
 global route                   +38.9 ps     +7.6 ps       8,583
