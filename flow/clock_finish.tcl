@@ -289,13 +289,15 @@ set_max_delay [expr {$shift_path + 1030}] -ignore_clock_latency -from [get_ports
 # its copy for the timing input is clocked by core_clk, whose leaves there come about 70 ps later
 # at SS. The functional mode checks no removal on reset inputs, so run 11 met its other paths and
 # missed this one by 1.5 ps at SS. The bound is that offset and the hold uncertainty, with margin;
-# the timer adds the flop's removal time. SHIFT_REMOVAL_PORTS names the reset inputs so bounded:
-# cfg_rst_n in release 1.0; in release 1.1 also core_rst_n and rx_rst_n*, whose core-domain
-# synchronizers a trial layout clocked 30 ps after the core_clk mean, which missed shift-mode removal
-# by 10 ps at FF.
+# the timer adds the flop's removal time. SHIFT_REMOVAL_PORTS names the reset inputs so bounded and
+# SHIFT_REMOVAL_CLOCKS the domains whose reset pins they bound: cfg_rst_n into core_clk in release
+# 1.0. Release 1.1 adds core_rst_n and rx_rst_n*, whose core-domain synchronizers a trial layout
+# clocked 30 ps after the core_clk mean (shift-mode removal -10 ps at FF), and cfg_clk, whose
+# synchronizer on cfg_rst_n missed by 2.9 ps at FF in run 20.
+set removal_pins [all_registers -clock $::env(SHIFT_REMOVAL_CLOCKS) -async_pins]
 foreach port $::env(SHIFT_REMOVAL_PORTS) {
   unset_path_exceptions -hold -from [get_ports $port]
-  set_min_delay 80 -ignore_clock_latency -from [get_ports $port] -to [all_registers -clock core_clk -async_pins]
+  set_min_delay 80 -ignore_clock_latency -from [get_ports $port] -to $removal_pins
 }
 
 # Hold repair may use the delay cells, which the earlier stages leave out with the other small cells

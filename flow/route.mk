@@ -30,10 +30,14 @@ SRAM_CLOCK_LEAF_1.0 = nearest
 SRAM_CLOCK_LEAF_1.1 = timed
 export SRAM_CLOCK_LEAF = $(SRAM_CLOCK_LEAF_$(RELEASE))
 export SRAM_CLOCK_WINDOW = 5
-# Reset inputs whose shift-mode removal into core_clk registers the repairs bound (clock_finish.tcl)
+# Reset inputs whose shift-mode removal the repairs bound, and the domains whose reset pins they
+# bound (clock_finish.tcl)
 SHIFT_REMOVAL_PORTS_1.0 = cfg_rst_n
 SHIFT_REMOVAL_PORTS_1.1 = cfg_rst_n core_rst_n rx_rst_n*
 export SHIFT_REMOVAL_PORTS = $(SHIFT_REMOVAL_PORTS_$(RELEASE))
+SHIFT_REMOVAL_CLOCKS_1.0 = core_clk
+SHIFT_REMOVAL_CLOCKS_1.1 = core_clk cfg_clk
+export SHIFT_REMOVAL_CLOCKS = $(SHIFT_REMOVAL_CLOCKS_$(RELEASE))
 export SRAM_CLOCK_LEAD = 35
 # Hold margin: the flow's view of hold read 3.5 ps better than the sign-off's in run 10, on other
 # extracted wires. Setup margin: the FFT rotators' multipliers fill the period at the slow corner, so
