@@ -362,6 +362,11 @@ layout and Release 1.0). The SRAM power in that analysis is the specification's:
 256x256 SRAM, 3 mW for each 256x128 and 2 mW for each register file, 94 mW in all. Since the
 memories' views are typical only, the power figure is an estimate.
 
+Release 1.1 takes 95.7 mW in its standard cells on the same workload (107.8 mW in release 1.0)
+and the same SRAM power, and its static drop is 1.31% on VDD and 1.21% on VSS (run record Recorded
+whole sign-off of release 1.1's layout, on the layout one flow change before the one that main
+builds).
+
 The specification allows a static drop of 3% on each rail, measured inside the block from its supply
 pins on the M7 straps to every cell and SRAM pin, and the block takes that whole 3%. In the chip the
 drops of the levels add, since a cell in the block sees the chip grid's drop up to the block's pins

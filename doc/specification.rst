@@ -468,7 +468,9 @@ makes a new layout, which needs its own release run.
 Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final`` builds by
 default. It is not released: its standard-cell power misses the 90 mW target (sign-off
 configuration, goal ``standard_cell_power_mw``; listed as pending with the best of three attempts),
-and the whole recorded sign-off of its layout is run ``20-gated-record``. The hand-off views in
+and the whole recorded sign-off of its layout (run ``20-gated-record``) stopped in its routing
+check on a full build disk, with one timing miss that the flow has mended since (run
+``21-removal-bound``). The hand-off views in
 ``views/`` are release 1.1's; release 1.0's are those of commit 78326bd.
 
 Test stimulus

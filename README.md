@@ -7,101 +7,110 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status: release 1.0, signed off.** The RTL is frozen at commit df681dd. Release 1.0 is the layout
-of run `16-release`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 78326bd built
-every stage from the sources, ran the project's checks and the hand-off, and ended with one whole
-`signoff run signoff/iwf.toml --release` (2 hours 8 minutes on 12 cores) that printed SIGNOFF PASS:
-30 checks passed, and frozen, antenna, levels and faults had nothing to judge; its record check
-found every figure equal to the record of run `15-signoff-record`. Later commits change benches,
-make targets and documents only, not the layout's inputs. Run `17-release-repeat` repeated the same
-command in a fresh clone of commit 07bcf23, which carries this declaration, and again printed
-SIGNOFF PASS (29 passed; the clone had no locked copy of the limits beside it, so the lock check had
-nothing to compare, and it passes on a checkout of the same commit) with every figure equal to run
-`16-release`'s.
+**Status.** Release 1.0 is signed off: run `16-release` (commit 78326bd, RTL frozen at df681dd)
+printed SIGNOFF PASS with `--release`, and `make final RELEASE=1.0` still builds its layout from
+main, equal file by file (run `18-release-1.0-variant`). Release 1.1, which `make final` and
+`make signoff` now build, clocks the load-enabled registers of the same RTL through 1,337 clock
+gates that synthesis infers, on release 1.0's outline and pin regions. It is **not released**: its
+standard-cell power on the bench workload is 95.7 mW against the target of 90 mW (107.8 mW in
+release 1.0), which stays open after three measured attempts (best 93.9 mW). The whole recorded
+sign-off of its layout (run `20-gated-record`) judged 29 of its checks (26 passed, shift-mode
+removal failed by 2.9 ps, two had nothing to judge) before its routing check crashed on a full
+build disk, so it gave no verdict and wrote no record. The layout that main builds now (run
+`21-removal-bound`, one flow change later, which mends that miss) was judged by the sign-off's
+slack check and the project's checks only.
 
 ![routed layout](doc/images/routed.png)
 
-Routed layout, 474.12 x 317.52 um (run `15-signoff-record`; run `16-release` rebuilt the same
-layout): sixteen ring SRAMs in two rows with their pins facing the channels, the pass-through
-corridor over the western groups, the reorder SRAMs at the south-east and the FFT in the middle
-band and east column. The placed picture is [doc/images/placed.png](doc/images/placed.png).
+Routed layout of release 1.1, 474.12 x 317.52 um (run `20-gated-record`): sixteen ring SRAMs in two
+rows with their pins facing the channels, the pass-through corridor over the western groups, the
+reorder SRAMs at the south-east and the FFT in the middle band and east column. The placed picture
+is [doc/images/placed.png](doc/images/placed.png).
 
 ## Targets and results
 
-Each figure names its run, recorded in [runs/](runs/). Run `16-release` is the layout built from
-commit 78326bd (RTL of df681dd) in a fresh clone, judged by `signoff run --release` whole and by
-the project's checks; it equals the layout of run `15-signoff-record` (commit 2d25537) in every
-figure. Figures that rest on the SRAMs' typical-only timing views carry the 10% derate and are
-estimates.
+Each figure names its run, recorded in [runs/](runs/). Release 1.1's come from run
+`20-gated-record`, the whole recorded sign-off of the layout that `make final` built at 0d98374,
+which judged 29 checks before it crashed, and, where the row says so, from run `21-removal-bound`,
+the layout that main builds since 063ea31 (the same flow with one more hold bound). Release 1.0's come from run `16-release`. Figures that
+rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
 
-| target (the specification's) | limit | measured | run |
+| target (the specification's) | limit | release 1.1 | release 1.0 (run `16-release`) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup +46.4 ps at SS; hold +23.7 / +14.7 / +7.2 ps at SS / TT / FF (sign-off, extracted, with OCV) | `16-release` |
-| scan shift at 250 MHz | 4 ns | setup +737.8 ps at SS; hold +7.2 ps at FF; removal +93.4 / +57.6 / +39.0 ps at SS / TT / FF | `16-release` |
-| setup at placement, with scan, derates and uncertainty | WNS no worse than -47 ps | -37.3 ps (flow, ideal clocks) | `16-release` |
-| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (4,096 cycles) | `16-release` |
-| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | `16-release` |
-| carriers | 12 to 18 | 16 | `16-release` |
-| four-lane alignment, 2.5 us skew, 20 ppm, three symbols, and a symbol of frame 1023 across the wrap | bit match, equal timestamps, no slip | passes (bench 20 of 20) | `16-release` |
-| synthesized cells, buffers and ties aside | at most 340,000 (2 x 170,000) | 169,640 (169,927 cells, 46,233 registers) | `16-release` |
-| coverage, all runs | 90% of lines and branches | 98.5% lines, 96.8% branches (the first bench alone, as a release counts it; 98.9% and 97.2% with both benches in run `15-signoff-record`) | `16-release` |
-| mutants caught by the own bench | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (the first bench alone) | `16-release` |
-| die area | at most 150,543 um2 | 150,543 um2 (474.12 x 317.52 um, core 469.8 x 313.2 um, aspect 1.500) | `16-release` |
-| SLVT share of cells | at most 28% | 6.78% | `16-release` |
-| core_clk insertion, SS / FF | at most 350 ps | 321.2 / 221.9 ps | `16-release` |
-| skew in core_clk, SS / FF | at most 80 ps | 33.9 / 27.6 ps | `16-release` |
-| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 45.9 / 27.6 ps | `16-release` |
-| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 187.7 / 135.5 ps | `16-release` |
-| port registers from their clock's mean, SS / FF | at most 40 ps | 14.4 / 9.7 ps | `16-release` |
-| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 42.7 / 17.5 ps | `16-release` |
-| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 147.2 / 68.7 ps | `16-release` |
-| slew at every pin, SS / TT / FF | at most 320 ps | 258.4 / 194.8 / 179.5 ps at worst, none over | `16-release` |
-| power, TT, bench workload | (none) | 279.2 mW | `16-release` |
-| static IR drop per rail | at most 3% | 1.31% VDD, 1.33% VSS (TT, fed at the M7 pin shapes) | `16-release` |
-| DRC | no rule beyond a stock block's | none beyond (308 of 1,536 windows, as the command draws them) | `16-release` |
-| signal routing | M1 to M7 | M2 to M7 | `16-release` |
-| hold cells in the final layout | (none) | 6,742 (24,903 in run `10-frozen-rtl`) | `16-release` |
+| standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **95.7 mW, missed** (registers 43.8, clock trees 25.8, logic 23.5, gates 2.0, hold cells 0.7; run 20); 93.9 mW at best, attempt B of run `19-clock-gating-trials` | 107.8 mW |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup +56.0 ps at SS; hold +21.2 / +11.4 / +7.4 ps at SS / TT / FF (run 21; run 20: +48.6, +23.0 / +14.4 / +7.8) | setup +46.4 ps; hold +23.7 / +14.7 / +7.2 ps |
+| scan shift at 250 MHz | 4 ns | setup +126.9 ps at SS (an output); hold +7.4 ps at FF; removal +203.2 / +137.8 / +102.8 ps at SS / TT / FF (run 21; run 20 missed removal by 2.9 ps at FF) | setup +79.9 ps; hold +7.2 ps; removal met |
+| clock-gate enables, setup at SS and hold at FF | no negative slack | +185.5 ps and +55.6 ps (run 21; run 20: +173.1 and +62.5) | (no inferred gates) |
+| synthesized cells, buffers and ties aside | at most 340,000 | 156,513 (156,755 cells, 46,233 registers, 1,337 inferred gates; run 20) | 169,640 (169,927 cells) |
+| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (4,096 cycles; RTL unchanged) | 4.0 |
+| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | 4,637 cycles |
+| four-lane alignment, skew, ppm, frame wrap | bit match, no slip | passes (bench 20 of 20, run 20) | passes |
+| coverage, all runs | 90% of lines and branches | 98.5% lines by the first bench alone (run 20) | 98.5% lines, 96.8% branches |
+| mutants caught by the own bench | 26 of 30, 14 of 20 in control | 90% of the first draw by the first bench alone, check passed (run 20) | 27 of 30, 16 of 20 |
+| gate-level runs, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 (run 20) | 24 of 24 |
+| die area | at most 150,543 um2 | 150,543 um2 (474.12 x 317.52 um, release 1.0's outline) | 150,543 um2 |
+| SLVT share of cells | at most 28% | 6.83% (run 20) | 6.78% |
+| core_clk insertion, SS / FF | at most 350 ps | 333.3 / 235.7 ps (run 21; run 20: 332.0 / 234.7) | 321.2 / 221.9 ps |
+| skew in core_clk, SS / FF | at most 80 ps | 57.5 / 39.3 ps (run 21; run 20: 54.8 / 39.2) | 33.9 / 27.6 ps |
+| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 57.5 / 39.3 ps (run 21) | 45.9 / 27.6 ps |
+| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 211.8 / 150.8 ps (run 21) | 187.7 / 135.5 ps |
+| port registers from their clock's mean, SS / FF | at most 40 ps | 17.9 / 10.7 ps (run 21) | 14.4 / 9.7 ps |
+| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 40.0 / 16.9 ps (run 21) | 42.7 / 17.5 ps |
+| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 139.5 / 65.8 ps (run 21) | 147.2 / 68.7 ps |
+| static IR drop per rail | at most 3% | 1.31% VDD, 1.21% VSS (TT, fed at the M7 pin shapes; run 20) | 1.31% VDD, 1.33% VSS |
+| DRC, LVS | no rule beyond a stock block's; pins on their nets | passed (run 20) | passed |
+| signal routing | M1 to M7, no open or short | **not judged** by the sign-off: run 20's routing check crashed on a full build disk; the router ended with no violation (runs 20 and 21) | M2 to M7 |
+| hold cells in the final layout | (none) | 8,605 (run 21; 8,583 in run 20) | 6,742 |
 
 ## Closed and open
 
-Closed in run `16-release`: every check of the whole sign-off, run with `--release`, passed or had
-nothing to judge, and the record check found the figures of run `15-signoff-record` again. The
-bench's twelve runs and the second bench's four pass in both simulators, with bit match against
-the model in every packet run, the four-lane alignment and the frame 1023 to 0 run among them;
-coverage and both mutant draws pass on the first bench alone; the final netlist is equivalent to
-the RTL; setup, hold, recovery and removal are met in both modes at SS, TT and FF with the
-sign-off's extraction; the lane inputs count from the `rx_clk` edge at the port; no pin is over the
-slew limit; the clock-tree, Gray-bus, SLVT and outline targets hold at SS and FF, and scan shift
-through all sixteen chains and the four-state reset run pass on the final netlist. The hand-off
-views (GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's constraints and the pin
-order) are built by `make handoff`, and the committed ones in [views/](views/) equal the rebuilt
-ones byte for byte. The long frame_wrap run (first frame pulse at frame 1023) and the eleven unit
-benches pass in both simulators; they stand outside `make signoff`, and CI runs them.
+Closed for release 1.1 (the 29 checks that run `20-gated-record` judged, run `21-removal-bound`
+and the project's checks on both layouts):
+synthesis infers 1,337 clock gates for 14,694 register bits (specification, Clocking, Register
+clock gating), on release 1.0's outline; the placed and the final netlists are EQUIVALENT to the RTL
+with the hints of synthesis; the sign-off's rtl (by proof and random cycles, as in release 1.0),
+equiv, structure, crossings and gate-level checks pass with the inferred gates; the clock trees
+meet insertion, skew and window at SS and FF with the gates in them; the gates' enables meet setup
+and hold (`gate-enable-report`); the gates open in shift through `scan_en`, and scan shift through
+all sixteen chains and the four-state reset run pass on the final netlist; functional setup and hold
+are met at SS, TT and FF, and shift timing in run 21; DRC, LVS, IR drop, the constraint audits
+and the clock checks passed in run 20; registers drew 43.8 mW against 56.0 mW in release 1.0. `make final
+RELEASE=1.0` builds release 1.0's layout from main, equal to run `16-release`'s file by file (run
+`18-release-1.0-variant`).
 
-Open: nothing that a check or a target of the specification fails on.
+Open, and why release 1.1 is not released:
+
+- Standard-cell power is 95.7 mW against the goal of 90 mW (107.8 mW in release 1.0), and 93.9 mW
+  at best over three attempts (run `19-clock-gating-trials`). The clock trees above the gates run
+  every cycle (25.8 mW), the registers behind the RTL's own gates (28.3 mW in trial 4, 27.7 of it in
+  the FFT) are release 1.0's, and synthesis keeps 5,443 load-enabled bits on their multiplexers. The
+  goal stands in `signoff/pending` with that figure.
+- Run `20-gated-record` missed shift-mode removal of `cfg_rst_n` into `cfg_reset.meta_n` by
+  2.9 ps at FF (slack check, 44 of 45 items). The flow now bounds that path as it bounds the core's
+  (`SHIFT_REMOVAL_CLOCKS`), and on the layout so built (run `21-removal-bound`) the slack check
+  passes 45 of 45, with the project's checks; the rest of the sign-off has not run on that layout,
+  and its record (`runs/signoff.csv`) is run 20's.
+- Pins moved within their regions against release 1.0's pin order (915 of 1,107, by up to 184 um;
+  integration notes, Release 1.1); holding release 1.0's positions is not done.
+- Run `20-gated-record` never finished: the routing check stopped with "No space left on device"
+  after 2 hours, when the trial layouts of this job had filled the build disk. Routing, goals,
+  levels, faults and record were not judged, and `runs/signoff.csv` still holds release 1.0's
+  record. The next job must run the whole sign-off with `--record` on the layout that main builds,
+  then `--release`.
 
 Weaknesses that no check fails on:
 
-- Seven mutants survive that no test at the ports can see (a saturation compare that cannot trip,
-  a register file's write edge in zero-delay simulation, reset values that the flush always
-  overwrites); the verification plan gives the reason for each.
-- The sign-off's RTL comparison rests 1,916 of its 144,283 compare points, all in the FFT's
-  rotators, on 20,000 random cycles instead of a proof.
-- 6,742 hold cells remain (24,903 in run `10-frozen-rtl`). The SRAM inputs take 4,525 of them,
-  nearly all for real misses at FF; about 1,700 serve endpoints that would meet hold without them,
-  put in by the repairs before routing on estimates that scatter about 5 ps either way (runs
-  `12-hold-at-global-route` and `15-signoff-record`; the same in `16-release`).
-- The sign-off's bench sends the last symbol of frame 1023 across the wrap to frame 0 only with the
-  first pulse naming frame 0 and fibres longer than a symbol. The run with a first pulse naming
-  frame 1023 simulates a whole frame and stands outside it (`make frame-wrap`, which passes in both
-  simulators), so mutants and netlist runs never see it. A first pulse naming frame 1022 is not
-  simulated.
-- The elastic buffer's flush-handshake guards are reached only by its own unit bench, with a
-  synchronizer model that resolves bits late or lengthens one synchronizer; the top-level benches
-  never need them. Reset of one side of a buffer alone, which the top never does, can read a stale
-  entry (verification plan, section What is not covered).
-- The timing models' clock-to-output carries no on-chip variation, so it lies about 5% inside flat
-  timing at the outputs (integration notes).
+- 8,605 hold cells (run 21) against release 1.0's 6,742. In run 20's layout the lane inputs take
+  1,305 of them (642 in release 1.0) and the lane write assemblers' gated registers 633 (51), while
+  the ring SRAMs' write data takes 3,247 (4,230).
+- The mutants are drawn from the unchanged RTL, so the survivors that no test at the ports can see
+  are release 1.0's (verification plan). The sign-off's RTL comparison rests 1,908 of its 144,283
+  compare points on 20,000 random cycles instead of a proof (run 20; those it names are in the
+  FFT).
+- The frame_wrap run stands outside the sign-off's bench (`make frame-wrap`, CI runs it), and the
+  elastic buffer's flush-handshake guards are reached only by its unit bench (verification plan).
+- The timing models' clock-to-output carries no on-chip variation (integration notes).
+- The attempts A and B of run `19-clock-gating-trials` were measured for power only.
 
 ## Building
 
@@ -115,6 +124,8 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the unit benches, the frame_wrap run, synthesis, floorplan and placement with their checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` on the placed layout |
 | `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (2 hours 59 minutes in all, 2 hours 8 of them in the sign-off command on 12 cores, in run `16-release`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
+| `make final RELEASE=1.0` | release 1.0's layout, without inferred clock gates, into `build/flow-1.0` (any target of the flow takes `RELEASE`; the default is 1.1, into `build/flow`) |
+| `make own-checks` | the project's checks on a layout: clock trees, Gray buses, clock-gate enables (`gate-enable-report`), SLVT share, outline, scan shift and the four-state reset run (checks of the project) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
 | `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
@@ -122,7 +133,8 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | `make frame-wrap` | the long bench run with the first frame pulse at frame 1023, in both simulators (about 6 minutes) |
 | `make cases` | regenerates the expected packets from the reference model |
 
-Build results go to `build/`, which is best a link to a folder outside the checkout.
+Build results go to `build/`, which is best a link to a folder outside the checkout. Release 1.0's
+hand-off views are those committed at 78326bd; `views/` holds release 1.1's.
 
 ## Documents
 
