@@ -32,8 +32,9 @@ is [doc/images/placed.png](doc/images/placed.png).
 Each figure names its run, recorded in [runs/](runs/). Release 1.1's come from run
 `20-gated-record`, the whole recorded sign-off of the layout that `make final` built at 0d98374,
 which judged 29 checks before it crashed, and, where the row says so, from run `21-removal-bound`,
-the layout that main builds since 063ea31 (the same flow with one more hold bound). Release 1.0's come from run `16-release`. Figures that
-rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
+the layout that main builds since 063ea31 (the same flow with one more hold bound). Release 1.0's
+come from run `16-release`. Figures that rest on the SRAMs' typical-only timing views carry the 10%
+derate and are estimates.
 
 | target (the specification's) | limit | release 1.1 | release 1.0 (run `16-release`) |
 |---|---|---|---|
@@ -64,19 +65,18 @@ rest on the SRAMs' typical-only timing views carry the 10% derate and are estima
 
 ## Closed and open
 
-Closed for release 1.1 (the 29 checks that run `20-gated-record` judged, run `21-removal-bound`
-and the project's checks on both layouts):
-synthesis infers 1,337 clock gates for 14,694 register bits (specification, Clocking, Register
-clock gating), on release 1.0's outline; the placed and the final netlists are EQUIVALENT to the RTL
-with the hints of synthesis; the sign-off's rtl (by proof and random cycles, as in release 1.0),
-equiv, structure, crossings and gate-level checks pass with the inferred gates; the clock trees
-meet insertion, skew and window at SS and FF with the gates in them; the gates' enables meet setup
-and hold (`gate-enable-report`); the gates open in shift through `scan_en`, and scan shift through
-all sixteen chains and the four-state reset run pass on the final netlist; functional setup and hold
-are met at SS, TT and FF, and shift timing in run 21; DRC, LVS, IR drop, the constraint audits
-and the clock checks passed in run 20; registers drew 43.8 mW against 56.0 mW in release 1.0. `make final
-RELEASE=1.0` builds release 1.0's layout from main, equal to run `16-release`'s file by file (run
-`18-release-1.0-variant`).
+Closed for release 1.1 (the 29 checks that run `20-gated-record` judged, run `21-removal-bound` and
+the project's checks on both layouts): synthesis infers 1,337 clock gates for 14,694 register bits
+(specification, Clocking, Register clock gating), on release 1.0's outline; the placed and the final
+netlists are EQUIVALENT to the RTL with the hints of synthesis; the sign-off's rtl (by proof and
+random cycles, as in release 1.0), equiv, structure, crossings and gate-level checks pass with the
+inferred gates; the clock trees meet insertion, skew and window at SS and FF with the gates in them;
+the gates' enables meet setup and hold (`gate-enable-report`); the gates open in shift through
+`scan_en`, and scan shift through all sixteen chains and the four-state reset run pass on the final
+netlist; functional setup and hold are met at SS, TT and FF, and shift timing in run 21; DRC, LVS,
+IR drop, the constraint audits and the clock checks passed in run 20; registers drew 43.8 mW against
+56.0 mW in release 1.0. `make final RELEASE=1.0` builds release 1.0's layout from main, equal to run
+`16-release`'s file by file (run `18-release-1.0-variant`).
 
 Open, and why release 1.1 is not released:
 
