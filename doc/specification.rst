@@ -87,8 +87,9 @@ from the frozen RTL; release 1.0 has only the RTL's own gates. The plan:
   starts a path that the constraints except: that leaves the elastic buffers' words (4,256 bits,
   read across the crossing), 1,464 bits of the write assemblers and the scheduler's rejoin indices
   among 5,443 bits with a multiplexer.
-* Gate cell and strength. ``ICGx2_ASAP7_75t_SL``, the smallest gate that drives 12 registers with a
-  clock-pin slew within the limits, in SLVT as the tree's buffers are. At most 12 bits stand behind
+* Gate cell and strength. ``ICGx2_ASAP7_75t_SL``, twice the smallest gate's drive, in SLVT as the
+  tree's buffers are; it drives 12 registers within the clock-pin slew limits (the sign-off's clocks
+  check passes in run ``20-gated-record``). The smallest gate was not tried. At most 12 bits stand behind
   one gate, so that the gate drives its registers without a buffer behind it: it stands at the leaf
   level of the tree in place of a leaf buffer's load. A trial with 16 bits got a buffer behind 954
   of its 974 gates, two more tree levels, 24 ps more insertion at the builder's estimate and 11,569
