@@ -4,14 +4,16 @@ Release 1.0 built from main
 ``make final RELEASE=1.0`` builds release 1.0's layout into ``build/flow-1.0``: synthesis without
 inferred clock gates, the floorplan sized from that netlist, and every later stage with release
 1.0's settings (the tree's cells without a skew bound, SRAM clock pins on the nearest register
-leaf, the shift-mode removal bound on ``cfg_rst_n`` alone). It ran twice with eight threads, from
+leaf, the shift-mode removal bound on ``cfg_rst_n`` alone). It ran three times with eight threads, from
 an empty build folder each time:
 
 * at b6d1c3a, the first commit with the ``RELEASE`` variable;
 * at 37d77e3, with every flow change of release 1.1 in place (the synthesis settings line of the
-  stamps changed, so the run started again at synthesis).
+  stamps changed, so the run started again at synthesis);
+* at 3915975, after the shift-mode removal bound of release 1.1 (063ea31) changed the code path
+  that release 1.0 also takes, into a folder of its own.
 
-Both runs were compared with the build of run ``17-release-repeat`` (commit 07bcf23, which built
+All three runs were compared with the build of run ``17-release-repeat`` (commit 07bcf23, which built
 the layout of run ``16-release``), file by file:
 
 .. code-block:: text
@@ -24,8 +26,8 @@ the layout of run ``16-release``), file by file:
    same final.def
    same final.v
    final_max.spef, final_min.spef: same but for the date line
-   final.gds: the layouts compare equal (KLayout's LayoutDiff, both runs); the files differ in
-              their time stamps only
+   final.gds: the layouts compare equal (KLayout's LayoutDiff, the first two runs); the files
+              differ in their time stamps only (the third run's GDS was not compared)
 
 The flow figures are therefore run ``16-release``'s:
 

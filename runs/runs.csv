@@ -20,7 +20,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15-signoff-record,2d25537,signoff,0.0464,0,0.0072,1,0,150543,whole run with --record: SIGNOFF PASS in 158 min; views at f1e4765; 6742 hold cells; 279.2 mW; IR 1.31/1.33%
 16-release,78326bd,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (30 passed) in 128 min of 179; layout and figures equal run 15's; 6742 hold cells; views rebuilt byte for byte
 17-release-repeat,07bcf23,signoff,0.0464,0,0.0072,1,0,150543,make signoff from a clean clone with --release on a fresh machine: SIGNOFF PASS (29 passed; lock N/A in the clone and passed on the checkout) in 172 min of 246; figures equal run 16's; views rebuilt byte for byte
-18-release-1.0-variant,37d77e3,final,0.0452,0,0.0072,,0,,make final RELEASE=1.0 from main at b6d1c3a and 37d77e3; every stage equal to run 16's layout file by file; 6742 hold cells
+18-release-1.0-variant,37d77e3,final,0.0452,0,0.0072,,0,,make final RELEASE=1.0 from main at b6d1c3a, 37d77e3 and 3915975; every stage equal to run 16's layout file by file; 6742 hold cells
 19-clock-gating-trials,0d98374,final,0.0486,0,0.0078,,0,,six trials of the gating settings and two power attempts; standard-cell power 96.59 (trial 4) 94.28 (A) 93.90 (B) mW against 90
 20-gated-record,37d77e3,signoff,0.0486,0,0.0078,,0,150543,whole signoff --record on the layout of 0d98374: 29 checks judged (26 passed; slack failed on shift-mode removal -2.9 ps at FF; frozen and antenna N/A); routing crashed on a full build disk; no verdict and no record; 95.70 mW of standard cells; 8583 hold cells
-21-removal-bound,063ea31,final,0.0560,0,0.0074,,0,150543,flow bounds shift-mode removal into cfg_clk reset pins too; signoff --only slack PASS 45 of 45 (removal +102.8 ps at FF); clock-tree gray-bus and gate-enable reports pass; final netlist EQUIVALENT; 8605 hold cells
+21-removal-bound,063ea31,final,0.0560,0,0.0074,,0,150543,flow bounds shift-mode removal into cfg_clk reset pins too; signoff --only slack PASS 45 of 45 (removal +102.8 ps at FF); clock-tree gray-bus and gate-enable reports pass; final netlist EQUIVALENT; scan shift and reset run pass; 8605 hold cells
