@@ -88,8 +88,7 @@ Open, and why release 1.1 is not released:
 - Run `20-gated-record` missed shift-mode removal of `cfg_rst_n` into `cfg_reset.meta_n` by
   2.9 ps at FF (slack check, 44 of 45 items). The flow now bounds that path as it bounds the core's
   (`SHIFT_REMOVAL_CLOCKS`), and on the layout so built (run `21-removal-bound`) the slack check
-  passes 45 of 45, with the project's checks; the rest of the sign-off has not run on that layout,
-  and its record (`runs/signoff.csv`) is run 20's.
+  passes 45 of 45, with the project's checks; the rest of the sign-off has not run on that layout.
 - Pins moved within their regions against release 1.0's pin order (915 of 1,107, by up to 184 um;
   integration notes, Release 1.1); holding release 1.0's positions is not done.
 - Run `20-gated-record` never finished: the routing check stopped with "No space left on device"
