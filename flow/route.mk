@@ -18,10 +18,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 1% of the cells
 CTS_ARGS_1.0 = -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
-# Release 1.1: the clock gates make the builder balance gated branches against free ones, and
-# without a bound it and the repairs after it spend skew on the gates' enable paths (98 ps in
-# core_clk in a trial, against the specification's 80); the bound leaves room for routing.
-CTS_ARGS_1.1 = $(CTS_ARGS_1.0) -max_skew 40
+# Release 1.1: each clock gate's branch is a tree of its own with its own root, so that a gate with
+# a few registers gets a small root and small buffers: the builder picks each cell, the roots too,
+# from BUFx4f up to BUFx24 by the load (release 1.0's list put a BUFx24 at the root of every gated
+# branch, about 3.7 mW in the first gated trial). The leaves aim at 50 ps of slew at SS, which the
+# TT sign-off limit of 60 ps covers, in place of the builder's own 33 ps: the registers' clock
+# power is flat over that range and the tree needs fewer cells. The clock gates make the builder
+# balance gated branches against free ones, and without a bound it and the repairs after it spend
+# skew on the gates' enable paths (98 ps in core_clk in a trial, against the specification's 80);
+# the skew bound of 40 ps leaves room for routing.
+CTS_CELLS_1.1 = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ARGS_1.1 = -buf_list {$(CTS_CELLS_1.1)} -root_buf {$(CTS_CELLS_1.1)} -max_skew 40 -max_slew 50
 export CTS_ARGS = $(CTS_ARGS_$(RELEASE))
 # SRAM clock pins hang on the nearest register leaf (1.0), or on the nearest register or gate leaf
 # that arrives at most the lead before and the window after the registers' median leaf (1.1, see

@@ -12,8 +12,9 @@ endif
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.1)
 FLOW_BUILD ?= $(CURDIR)/build/flow
-# gate cell, fewest bits behind one enable, most bits behind one gate
-CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 12
+# gate cell, fewest bits behind one enable, most bits behind one gate (0: one gate for each enable,
+# however wide; the tree builder sizes and buffers the gate's branch)
+CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 0
 # The outline, macros and pins of release 1.0, which the RTL freeze fixed: the floorplan is sized
 # from release 1.0's synthesized cell area with scan flops, not from the smaller gated netlist's
 FLOORPLAN_ARGS = --cell-area 29370.4
