@@ -21,7 +21,7 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_6
 # and the flop without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 # Clock gating (release 1.1): CLOCK_GATING holds the gate cell, the fewest register bits that share
-# an enable and the most behind one gate; empty in release 1.0. Registers already behind the RTL's
+# an enable and the most behind one gate (0: no limit); empty in release 1.0. Registers already behind the RTL's
 # own gates get none, so that no gate stands behind another.
 set clock_gating [expr {[info exists env(CLOCK_GATING)] ? [string trim $env(CLOCK_GATING)] : ""}]
 if {$clock_gating ne ""} {
