@@ -45,15 +45,6 @@ export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/pins.tcl
-# Release 1.1 puts every pin back where release 1.0 has it, after the pin placer: the RTL freeze
-# fixed the outline and pins that the top level plans with (flow/hold_pins.tcl)
-RELEASE ?= 1.1
-HOLD_PINS_1.0 =
-HOLD_PINS_1.1 = $(FLOW_DIR)/release-1.0-pins.csv
-export HOLD_PINS = $(HOLD_PINS_$(RELEASE))
-POST_IO_PLACEMENT_TCL_1.0 =
-POST_IO_PLACEMENT_TCL_1.1 = $(FLOW_DIR)/hold_pins.tcl
-export POST_IO_PLACEMENT_TCL = $(POST_IO_PLACEMENT_TCL_$(RELEASE))
 
 # Placement
 export PLACE_DENSITY = 0.50

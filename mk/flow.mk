@@ -84,8 +84,7 @@ $(FLOW_BUILD)/floorplan.done: $(STAMPS)/floorplan.sum
 floorplan: $(FLOW_BUILD)/floorplan.done
 
 # Placement: first global placement, scan stitch, pins, timing-driven placement, repair, legalization
-PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_BUILD)/pins.tcl flow/config.mk flow/scan_stitch.tcl flow/report_placed.tcl \
-  flow/hold_pins.tcl flow/release-1.0-pins.csv
+PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_BUILD)/pins.tcl flow/config.mk flow/scan_stitch.tcl flow/report_placed.tcl
 $(STAMPS)/place.sum: | $(FLOW_BUILD)/floorplan.done
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(FLOW_BUILD)/placed.def: $(STAMPS)/place.sum
@@ -97,14 +96,6 @@ $(FLOW_BUILD)/placed.def: $(STAMPS)/place.sum
 	cp $(ORFS_RESULTS)/3_place.def $(FLOW_BUILD)/placed.def
 	@cat $(FLOW_BUILD)/placed.txt
 place: $(FLOW_BUILD)/placed.def
-
-# Release 1.0's pin order, which release 1.1 holds: written from release 1.0's final DEF
-# (make final RELEASE=1.0 first)
-.PHONY: release-1.0-pins
-release-1.0-pins:
-	$(PYTHON) flow/pin_order.py $(CURDIR)/build/flow-1.0/final.def flow/release-1.0-pins.csv.new
-	sed "1s|.*|# Pin order of release 1.0 of iwf, written by flow/pin_order.py (make release-1.0-pins) from release 1.0's final DEF|" \
-	  flow/release-1.0-pins.csv.new > flow/release-1.0-pins.csv && rm flow/release-1.0-pins.csv.new
 
 # Placed design against the floorplan and scan targets
 $(FLOW_BUILD)/check_floorplan.ok: $(FLOW_BUILD)/placed.def scripts/check_floorplan.py
