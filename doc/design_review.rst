@@ -9,7 +9,7 @@ then fixed, and the specification carries every fix as stated below.
 
 Bench runs are those of the top-level testbench, described in the verification plan. Unit benches
 test one unit on its own. Sign-off checks are named as the sign-off command names
-them. "Planned" marks a run that needs a netlist or layout that has not been built yet.
+them. Each row names the run that showed its fix.
 
 Plan review
 -----------
@@ -42,8 +42,9 @@ Plan review
      - The ring read puts index bit 7 on time bit 0 (path ``p`` takes ``x[256p + t/2 + 128 (t mod 2)]``
        in cycle ``t``), so stage 3 needs no shuffle. The 127- and 63-deep shuffles of stages 4 and 5
        are the four regfile macros, and the shorter ones are flops.
-     - FFT unit bench against the model and ring_read unit bench. Planned: macro and cell count of the
-       first synthesis run
+     - FFT unit bench against the model and ring_read unit bench; the first synthesis (run
+       ``01-first-synthesis``) maps the four shuffles to the regfile macros, 48,527 um2 of macros
+       with the ring and reorder SRAMs, 22 in all, at 169,573 cells
    * - R3
      - Stage 1 leaves ``k0`` on the upper path bit and stage 2 leaves ``k1`` on the lower, so paths 1
        and 2 carry bins ``4m+2`` and ``4m+1``. A word-address permutation alone swaps resource
@@ -100,8 +101,8 @@ Plan review
        marks as obstructed, so the chip's grid cannot reach them.
      - moderate
      - The supply pins are on M7 top straps, with signal tracks between them.
-     - planned: floorplan check and sign-off's ``grid`` and ``ir`` checks fed at those pins on the
-       first routed run
+     - floorplan check, and sign-off's ``grid`` and ``ir`` checks fed at those pins: passed in run
+       ``15-signoff-record`` (1.31% on VDD, 1.33% on VSS) and run ``16-release``
    * - R9
      - Delaying ``cfg_clk`` at its root to match the core tree spends the whole 80 ps skew window,
        and a delay made of cells alone drifts about 30 ps against the core trunk's wire at FF.
@@ -151,8 +152,10 @@ Plan review
      - serious
      - The clock-gate wrapper ORs the domain's synchronous reset into the enable, so gated registers
        see clock edges during reset.
-     - ``reset_core``. Planned: four-state reset simulation and sign-off's ``gatesim`` check (start
-       from all ones) on the first synthesized netlist
+     - ``reset_core``; the four-state reset run (455 samples of 15 outputs, no unknown control
+       output; run ``08-first-signoff`` on the RTL, runs ``15-signoff-record`` and ``16-release`` on
+       the final netlist) and sign-off's ``gatesim`` check from all ones and three random starts on
+       the synthesized and final netlists (24 of 24 in runs 15 and 16)
    * - R15
      - Synchronous reset on the pass-through registers forces zero words onto ``dl_out`` for as
        long as a core reset lasts, while the downlink converter keeps running.
