@@ -11,19 +11,29 @@ provide and what it may rely on.
 Release 1.1
 -----------
 
-Release 1.1 (specification, Release) is release 1.0's RTL with 1,337 clock gates that synthesis
-infers for load-enabled registers. For the chip it changes:
+Release 1.1 (specification, Release) is release 1.0's RTL with 974 clock gates that synthesis
+infers for load-enabled registers, each gate's branch a small tree of its own. Its layout is the one
+that main builds since bb65a04 (run record Recorded whole sign-off of the tree trials' layout). For
+the chip it changes:
 
 * Nothing in the outline (474.12 x 317.52 um), the supply pins, the pin regions or any pin's
-  edge and layer. The pin placer placed the pins anew within the same regions, though: 915 of
-  1,107 signal pins moved against release 1.0's pin order, by a median of 0.5 um, and by up to
-  68 um in lane 2, 95 um among the resets and 184 um among the ``m_axis`` pins. Take
-  ``views/iwf_pins.csv`` and ``views/iwf.lef`` of the release that the chip builds with. Holding
-  release 1.0's pin positions in release 1.1 is open.
+  edge and layer. The pin placer placed the pins anew within the same regions, though: 935 of
+  1,107 signal pins moved against release 1.0's pin order, by a median of 0.6 um, and by up to
+  37 um in lane 2, 60 um among the ``s_axil`` pins, 75 um among the resets and 150 um among the
+  ``m_axis`` pins. Take ``views/iwf_pins.csv`` and ``views/iwf.lef`` of the release that the chip
+  builds with. Holding release 1.0's pin positions in release 1.1 is open.
+* Clock insertion: ``core_clk`` arrives at its sinks from 266.2 to 337.0 ps at SS (mean 291.3 ps)
+  and from 183.9 to 220.7 ps at FF (mean 198.8 ps), against 321.2 ps and 221.9 ps at most in
+  release 1.0; its skew is 70.8 ps at SS and 36.8 ps at FF (33.9 and 27.6 in release 1.0), within
+  the specification's 80 ps. The lane clocks arrive within 197.0 ps at SS. The ports' registers sit
+  within 12.3 ps of their clock's mean at FF, so the port budgets, which count from the mean, change
+  by the mean's move only; the timing models carry it.
 * In shift mode (``scan_en`` = 1) every gate is open through its test pin, as the RTL's own gates
   were, so the chains and their lengths are unchanged.
 * The timing models, netlist and parasitics are those of the new layout. The views-compare table
-  and the power figures below are release 1.0's unless they name release 1.1.
+  below is release 1.0's; it has not been made again on release 1.1's models.
+* Power: 88.4 mW in the standard cells at TT on the bench workload, against 107.8 mW (Power and IR
+  drop).
 
 Hand-off views
 --------------
@@ -362,10 +372,9 @@ layout and Release 1.0). The SRAM power in that analysis is the specification's:
 256x256 SRAM, 3 mW for each 256x128 and 2 mW for each register file, 94 mW in all. Since the
 memories' views are typical only, the power figure is an estimate.
 
-Release 1.1 takes 95.7 mW in its standard cells on the same workload (107.8 mW in release 1.0)
-and the same SRAM power, and its static drop is 1.31% on VDD and 1.21% on VSS (run record Recorded
-whole sign-off of release 1.1's layout, on the layout one flow change before the one that main
-builds).
+Release 1.1 takes 88.4 mW in its standard cells on the same workload (107.8 mW in release 1.0)
+and the same SRAM power, 259.7 mW in all, and its static drop is 1.31% on VDD and 1.21% on VSS
+(run record Recorded whole sign-off of the tree trials' layout).
 
 The specification allows a static drop of 3% on each rail, measured inside the block from its supply
 pins on the M7 straps to every cell and SRAM pin, and the block takes that whole 3%. In the chip the

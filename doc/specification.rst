@@ -87,50 +87,58 @@ from the frozen RTL; release 1.0 has only the RTL's own gates. The plan:
   starts a path that the constraints except: that leaves the elastic buffers' words (4,256 bits,
   read across the crossing), 1,464 bits of the write assemblers and the scheduler's rejoin indices
   among 5,443 bits with a multiplexer.
-* Gate cell and strength. ``ICGx2_ASAP7_75t_SL``, twice the smallest gate's drive, in SLVT as the
-  tree's buffers are; it drives 12 registers within the clock-pin slew limits (the sign-off's clocks
-  check passes in run ``20-gated-record``). The smallest gate was not tried. At most 12 bits stand behind
-  one gate, so that the gate drives its registers without a buffer behind it: it stands at the leaf
-  level of the tree in place of a leaf buffer's load. A trial with 16 bits got a buffer behind 954
-  of its 974 gates, two more tree levels, 24 ps more insertion at the builder's estimate and 11,569
-  hold cells.
+* Gate cell and width. ``ICGx2_ASAP7_75t_SL``, twice the smallest gate's drive, in SLVT as the
+  tree's buffers are. Each enable of 8 bits or more gets one gate, with no bound set on its width;
+  synthesis splits the widest enables at 16 bits, so that 974 gates stand behind 8 to 16 bits each
+  (789 of them 15 or 16). Gates of at most 12 bits, release 1.1's first plan, gave 1,337 gates, more
+  tree cells above them and 95.7 mW (run ``20-gated-record``); with the tree below, that bound cost
+  1.0 mW and a hold miss (run ``22-tree-trials``, T2). The smallest gate was not tried. After the tree
+  is built, 30 gates whose branch needs it are resized to ``ICGx5_ASAP7_75t_SL``.
 * Test and reset. Synthesis ties the gates' test enable low; after the floorplan it joins
   ``scan_en``, as the RTL's own gates' does, so every gate is open in shift and the chains pass
   through the gated registers. Registers with a synchronous reset keep it through their gate: the
   equivalence checks and the gate-level runs from random starts show the reset reaching them.
-* Where the gates sit. The tree builder takes each gate as a sink and balances its branch against
-  the free ones, with a skew bound of 40 ps. The SRAMs' clock pins, which come off the tree while it
-  is built, hang on the nearest leaf, a gate's feed among them, that arrives no more than 35 ps
-  before and 5 ps after the registers' median leaf: near the ring SRAMs nearly every register is
-  gated, and the nearest plain register leaf was either high in the tree or late.
+* Where the gates sit. The tree builder takes each gate as a sink of its domain's tree and builds
+  the gate's branch as a tree of its own, with its own root: a gate drives one root buffer (986 of
+  the 1,004 gates), which drives the registers. Every cell of the tree, the roots too, is picked by
+  its load from BUFx4f, BUFx6f, BUFx8, BUFx12, BUFx16f and BUFx24 (SLVT): 829 of the gated
+  branches' roots are BUFx4f. The leaves aim at 50 ps of slew at SS, which the sign-off's limit of
+  60 ps at TT covers, and the builder's skew is bounded at 40 ps. With release 1.0's cells every
+  root was a BUFx24 whatever its load, about 3.7 mW in trial T1 of run ``22-tree-trials``. The SRAMs'
+  clock pins, which come off the tree while it is built, hang on the nearest leaf, a gate's feed
+  among them, that arrives no more than 35 ps before and 5 ps after the registers' median leaf: near
+  the ring SRAMs nearly every register is gated, and the nearest plain register leaf was either high
+  in the tree or late.
 * The outline, macros and pins stay those of release 1.0: the floorplan is sized from release 1.0's
   cell area, not from the smaller gated netlist.
 
 The gates' enables are captured at the gate's clock pin, a gate's delay ahead of its registers, and
 are timed as clock-gating checks in setup and hold.
 
-Synthesis gives 1,337 gates for 14,694 register bits:
+Synthesis gives 974 gates for 14,694 register bits:
 
 ======================= ====== ====== ============= ============= =============
 group                   bits   gates  1.0 registers enabled       expected
                                       (mW)          cycles        saving (mW)
 ======================= ====== ====== ============= ============= =============
-lane write assemblers   11,848 1,088  14.66         23.4%         11.04
-compressor              1,290  110    1.61          3.7%          1.56
-lane front ends         924    80     0.52          59.3%         0.25
-packet records, queue   145    15     0.19          0 to 0.1%     0.19
-packet output slice     290    26     0.41          100%          0.01
-registers, reader, etc. 197    18     0.18          0 to 100%     0.15
-all                     14,694 1,337  17.57                       13.20
+lane write assemblers   11,848 784    14.66         23.4%         11.04
+compressor              1,290  81     1.61          3.7%          1.56
+lane front ends         924    64     0.52          59.3%         0.25
+packet records, queue   145    10     0.19          0 to 0.1%     0.19
+packet output slice     290    20     0.41          100%          0.01
+registers, reader, etc. 197    15     0.18          0 to 100%     0.15
+all                     14,694 974    17.57                       13.20
 ======================= ====== ====== ============= ============= =============
 
 The expected saving of a group is release 1.0's power of its registers (sign-off ``power``, run
 ``16-release``'s layout, per instance) times the share of cycles in which its gates stay shut, plus
 its enable multiplexers' power (0.19 mW in all), as the bench workload drives them in a trial layout
-of this plan. It leaves out the gates' own power, about 1.4 uW each (1.9 mW), and the clock tree:
-with the gates at the leaves, the tree above them runs every cycle as before. The expectation,
-107.8 less 13.2 plus 1.9 mW, is 96.5 mW of standard-cell power, above the 90 mW target of release
-1.1; the measured figures and the attempts are in the run records.
+of the first plan (gates of at most 12 bits; the bits and their enables are the same). It leaves out
+the gates' own power, about 1.2 uW each (1.2 mW for all 1,004, the RTL's own among them), and the clock trees. With the gates alone the
+expectation, 107.8 less 13.2 plus 1.2 mW, is 95.8 mW of standard-cell power, above the 90 mW goal of
+release 1.1: the rest comes from the trees. Release 1.0's tree (1,765 cells of BUFx12 to BUFx24)
+drew 26.6 mW; with one root and small buffers for each gate's branch, sized by load, the trees draw
+18.5 mW in release 1.1 (run ``23-gated-tree-record``), and the standard cells 88.4 mW.
 
 What a reset of one domain alone does:
 
@@ -439,7 +447,7 @@ straps, macro grids over the SRAMs and M7 straps that carry the block's supply p
 on M2 to M7.
 
 In release 1.1 the inferred clock gates stand at the leaf level of the core and lane trees, each
-driving its registers without a buffer behind it, and the SRAM clock pins hang on the nearest
+driving a small tree of its own, and the SRAM clock pins hang on the nearest
 register leaf or gate feed that arrives between 35 ps before and 5 ps after the registers' median
 leaf (Clocks and resets, Register clock gating). The tree builder's skew is bounded at 40 ps.
 
@@ -467,12 +475,11 @@ file (run ``18-release-1.0-variant``). A change to the RTL, the constraints or t
 makes a new layout, which needs its own release run.
 
 Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final`` builds by
-default. It is not released: its standard-cell power misses the 90 mW target (sign-off
-configuration, goal ``standard_cell_power_mw``; listed as pending with the best of three attempts),
-and the whole recorded sign-off of its layout (run ``20-gated-record``) stopped in its routing
-check on a full build disk, with one timing miss that the flow has mended since (run
-``21-removal-bound``). The hand-off views in
-``views/`` are release 1.1's; release 1.0's are those of commit 78326bd.
+default. It is not released yet. Its layout, built at bb65a04 and unchanged since, passed the whole
+sign-off with ``--record`` (run ``23-gated-tree-record``), the standard-cell power goal among its
+checks (88.4 mW against 90), and the project's checks; the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone, has not been made. The hand-off views in ``views/``
+are release 1.1's; release 1.0's are those of commit 78326bd.
 
 Test stimulus
 -------------
