@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 22-tree-trials,06095a2,final,0.0340,0,0.0058,,,,three trials of gate width and tree cells from 06095a2 with uncommitted settings; T1 90.02 mW of standard cells (power slack electrical pass); T2 91.02 mW and hold -13.1 ps; T3 lost in a machine shutdown; build folders lost
 23-gated-tree-record,bb65a04,signoff,0.0763,0,0.0096,,0,150543,whole signoff --record on the layout built at bb65a04 in a fresh clone: SIGNOFF PASS (28 passed) in 121 min; standard cells 88.38 mW; 8936 hold cells; 974 inferred gates; core_clk 337.0 ps insertion 70.8 ps skew at SS; no release run
 24-release-1.1,d6f7710,signoff,0.0763,0,0.0096,,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (29 passed; lock N/A in the clone and 3 of 3 on the checkout) in 4 h 11 min with other runs beside it; figures equal run 23's; views rebuilt byte for byte; views-compare on release 1.1's models
+25-release-1.0-views,d6f7710,final,0.0452,0,0.0072,,0,150543,make final RELEASE=1.0 and make handoff RELEASE=1.0 from main: LEF, timing models and pin order equal release 1.0's (78326bd) byte for byte; 6742 hold cells
