@@ -13,15 +13,16 @@ Release 1.1
 
 Release 1.1 (specification, Release) is release 1.0's RTL with 974 clock gates that synthesis
 infers for load-enabled registers, each gate's branch a small tree of its own. Its layout is the one
-that main builds since bb65a04 (run record Recorded whole sign-off of the tree trials' layout). For
-the chip it changes:
+that main builds since bb65a04 (run record Recorded whole sign-off of the tree trials' layout), and
+the release run signed it off (run record Release 1.1). For the chip it changes:
 
 * Nothing in the outline (474.12 x 317.52 um), the supply pins, the pin regions or any pin's
   edge and layer. The pin placer placed the pins anew within the same regions, though: 935 of
   1,107 signal pins moved against release 1.0's pin order, by a median of 0.6 um, and by up to
   37 um in lane 2, 60 um among the ``s_axil`` pins, 75 um among the resets and 150 um among the
   ``m_axis`` pins. Take ``views/iwf_pins.csv`` and ``views/iwf.lef`` of the release that the chip
-  builds with. Holding release 1.0's pin positions in release 1.1 is open.
+  builds with. Release 1.1 does not hold release 1.0's pin positions; a trial that held them all
+  closed timing and routed clean (run record Pin-hold trial), and would be a new layout.
 * Clock insertion: ``core_clk`` arrives at its sinks from 266.2 to 337.0 ps at SS (mean 291.3 ps)
   and from 183.9 to 220.7 ps at FF (mean 198.8 ps), against 321.2 ps and 221.9 ps at most in
   release 1.0; its skew is 70.8 ps at SS and 36.8 ps at FF (33.9 and 27.6 in release 1.0), within
@@ -30,8 +31,8 @@ the chip it changes:
   by the mean's move only; the timing models carry it.
 * In shift mode (``scan_en`` = 1) every gate is open through its test pin, as the RTL's own gates
   were, so the chains and their lengths are unchanged.
-* The timing models, netlist and parasitics are those of the new layout. The views-compare table
-  below is release 1.0's; it has not been made again on release 1.1's models.
+* The timing models, netlist and parasitics are those of the new layout, and the views-compare
+  table below is made on them (run ``24-release-1.1``).
 * Power: 88.4 mW in the standard cells at TT on the bench workload, against 107.8 mW (Power and IR
   drop).
 
@@ -88,18 +89,19 @@ What the views leave out:
 
 ``make views-compare`` sets a few ports of each interface in the SS and FF models beside flat timing
 of the same layout (netlist, parasitics and the functional constraints), and writes the table
-(``views_compare.txt``) into the hand-off folder. On the release layout (run records Recorded whole
-sign-off of the release layout and Release 1.0, which print the same table), the setup and hold of
-the 10 compared inputs agree with flat timing within 9 ps at SS and FF. The latest clock-to-output
-of the 6 compared outputs reads 15 to 35 ps early and the earliest 11 to 32 ps late, which is the 5%
-derate that the arcs leave out:
+(``views_compare.txt``) into the hand-off folder. On release 1.1's layout (run record Release 1.1,
+the table made on the release run's hand-off), the setup and hold of the 10 compared inputs agree
+with flat timing within 6 ps at SS and FF. The latest clock-to-output of the 6 compared outputs
+reads 14 to 32 ps early and the earliest 13 to 28 ps late, which is the 5% derate that the arcs
+leave out (release 1.0's models: inputs within 9 ps, outputs 15 to 35 ps early and 11 to 32 ps
+late):
 
 =================== ============ ============ ============ ============
 output (ps)         model SS     flat SS      model FF     flat FF
 =================== ============ ============ ============ ============
-``m_axis_tvalid``   478 to 592   459 to 619   317 to 387   304 to 403
-``s_axil_rdata[0]`` 582 to 614   553 to 644   355 to 371   337 to 390
-``dl_out[0]``       560 to 594   533 to 624   366 to 383   348 to 402
+``m_axis_tvalid``   393 to 586   373 to 611   258 to 367   246 to 382
+``s_axil_rdata[0]`` 551 to 581   523 to 610   331 to 342   315 to 359
+``dl_out[0]``       498 to 533   473 to 560   304 to 319   289 to 334
 =================== ============ ============ ============ ============
 
 Clocks at the boundary

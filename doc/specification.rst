@@ -475,11 +475,14 @@ file (run ``18-release-1.0-variant``). A change to the RTL, the constraints or t
 makes a new layout, which needs its own release run.
 
 Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final`` builds by
-default. It is not released yet. Its layout, built at bb65a04 and unchanged since, passed the whole
-sign-off with ``--record`` (run ``23-gated-tree-record``), the standard-cell power goal among its
-checks (88.4 mW against 90), and the project's checks; the release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a fresh clone, has not been made. The hand-off views in ``views/``
-are release 1.1's; release 1.0's are those of commit 78326bd.
+default: the layout built from commit d6f7710 (run ``24-release-1.1``). ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone ended SIGNOFF PASS, its figures equal to those of the
+recorded run on the same layout (run ``23-gated-tree-record``), the standard-cell power goal among
+its checks (88.4 mW against 90), and the project's checks pass on the same layout. Its pins stand
+within release 1.0's pin regions but not at release 1.0's positions (integration notes, Release
+1.1). The hand-off views in ``views/`` are release 1.1's; release 1.0's are those of commit 78326bd,
+and ``make final RELEASE=1.0`` still builds release 1.0's layout, whose rebuilt views equal them
+byte for byte (run ``25-release-1.0-views``).
 
 Test stimulus
 -------------

@@ -7,16 +7,16 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status.** Release 1.0 is signed off: run `16-release` (commit 78326bd, RTL frozen at df681dd)
-printed SIGNOFF PASS with `--release`, and `make final RELEASE=1.0` still builds its layout from
-main, equal file by file (run `18-release-1.0-variant`). Release 1.1, which `make final` and
-`make signoff` now build, clocks the load-enabled registers of the same RTL through 974 clock gates
-that synthesis infers, each with a small clock tree of its own, on release 1.0's outline and pin
-regions. Its standard cells draw 88.4 mW on the bench workload against the goal of 90 mW (107.8 mW
-in release 1.0). The whole sign-off with `--record` on its layout (run `23-gated-tree-record`,
-layout built at bb65a04) ended SIGNOFF PASS, 28 checks passed, and `runs/signoff.csv` holds its record. Release 1.1 is
-**not released**: the release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) has
-not been made.
+**Status.** Release 1.1 is signed off: run `24-release-1.1` (`make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of commit d6f7710) printed SIGNOFF PASS with `--release`, on the same layout as
+run `23-gated-tree-record` (the rebuilt views equal the committed ones byte for byte, and every
+figure of the record equals run 23's). Release 1.1 clocks the load-enabled registers of release
+1.0's frozen RTL through 974 clock gates that synthesis infers, each with a small clock tree of its
+own, on release 1.0's outline and pin regions; its standard cells draw 88.4 mW on the bench
+workload against the goal of 90 mW (107.8 mW in release 1.0). `make final` and `make signoff`
+build it. Release 1.0 (run `16-release`, commit 78326bd, RTL frozen at df681dd) still builds from
+main with `make final RELEASE=1.0`: its rebuilt views equal release 1.0's byte for byte (run
+`25-release-1.0-views`). Release 1.1's pins are not at release 1.0's positions (Closed and open).
 
 ![routed layout](doc/images/routed.png)
 
@@ -28,12 +28,13 @@ is [doc/images/placed.png](doc/images/placed.png).
 ## Targets and results
 
 Each figure names its run, recorded in [runs/](runs/). Release 1.1's come from run
-`23-gated-tree-record`: the layout that `make final` built at bb65a04 (main builds the same layout;
-the commits since change no input of it), its project checks, and the whole sign-off with `--record`
-on it. Release 1.0's come from run `16-release`. Figures that rest on the SRAMs' typical-only timing
-views carry the 10% derate and are estimates.
+`24-release-1.1`, the release run on the layout that main builds (built first at bb65a04 in run
+`23-gated-tree-record`, whose figures it repeated to the last digit): the project checks on it and
+the whole sign-off with `--release`. The power split by class is run 23's, from the sign-off's
+table of instance power, which run 24's repeats. Release 1.0's come from run `16-release`. Figures
+that rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
 
-| target (the specification's) | limit | release 1.1 (run `23-gated-tree-record`) | release 1.0 (run `16-release`) |
+| target (the specification's) | limit | release 1.1 (run `24-release-1.1`) | release 1.0 (run `16-release`) |
 |---|---|---|---|
 | standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **88.4 mW** (registers 43.7, logic 24.4, clock trees 18.5, gates 1.2, hold cells 0.6) | 107.8 mW (registers 56.0, clock trees 26.6, logic 25.1) |
 | SRAM power, TT (Liberty's plus the specification's IR-analysis figures) | (none) | 171.4 mW: 77.4 from Liberty and 94 mW that the sign-off adds to the instances from the specification's IR-analysis figures | 171.4 mW, the same split |
@@ -63,28 +64,30 @@ views carry the 10% derate and are estimates.
 
 ## Closed and open
 
-Closed for release 1.1 (run `23-gated-tree-record`): synthesis infers 974 clock gates for 14,694
-register bits (specification, Clocking, Register clock gating), on release 1.0's outline; the
-tree builder gives each gate's branch its own root and sizes every tree cell by its load; the
-standard cells draw 88.4 mW against the goal of 90 mW; the placed and the final netlists are
+Closed for release 1.1 (run `24-release-1.1`, the release run at d6f7710): synthesis infers 974
+clock gates for 14,694 register bits (specification, Clocking, Register clock gating), on release
+1.0's outline; the tree builder gives each gate's branch its own root and sizes every tree cell by
+its load; the standard cells draw 88.4 mW against the goal of 90 mW; the final netlist is
 EQUIVALENT to the RTL with the hints of synthesis; the clock trees meet insertion, skew and window
 at SS and FF with the gates in them, and the Gray buses pass; the gates' enables meet setup and hold
 (`gate-enable-report`); the gates open in shift through `scan_en`, and scan shift through all
 sixteen chains and the four-state reset run pass on the final netlist; the whole sign-off with
-`--record` ended SIGNOFF PASS (28 passed; lock, frozen, antenna, levels, faults and record not
-applicable, the record being written). `make final RELEASE=1.0` builds release 1.0's layout from main, equal
-to run `16-release`'s file by file (run `18-release-1.0-variant`).
+`--release` ended SIGNOFF PASS, its record check passing 21 of 21 against run
+`23-gated-tree-record`'s record with every figure equal; the views-compare table in the integration notes is made on
+release 1.1's timing models. `make final RELEASE=1.0` builds release 1.0's layout from main, and
+its rebuilt abstract, timing models and pin order equal release 1.0's byte for byte (run
+`25-release-1.0-views`).
 
-Open, and why release 1.1 is not released:
+Open:
 
-- The release run, `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, has not been made on
-  release 1.1's layout; release 1.1 is declared only on its SIGNOFF PASS.
 - Pins moved within their regions against release 1.0's pin order (935 of 1,107, by up to 150 um;
-  integration notes, Release 1.1). A hook that put them back ran after the pin stage had written
-  its database and moved nothing (run `22-tree-trials`), and is not in the flow; holding release
-  1.0's positions is not done.
-- The views-compare table in the integration notes is release 1.0's; it has not been made on
-  release 1.1's timing models.
+  integration notes, Release 1.1); the chip takes release 1.1's pin order with it. A trial (run
+  `26-pin-hold-trial`) held every pin at release 1.0's position by placing it with FIRM status
+  before the pin placer; it routed clean and met setup and hold in the flow (+59.1 ps and +7.7 ps
+  at SS against +71.3 and +9.6 ps), with 1,549 fewer hold cells and 3.5 ps more `core_clk` skew at
+  SS (74.3 ps); the sign-off's slack, power and electrical checks passed on it (setup +62.1 ps,
+  hold +5.0 ps, standard cells 87.3 mW). A layout with held pins is a new layout that needs its own
+  record and release run, which did not fit here.
 
 Weaknesses that no check fails on:
 
@@ -112,7 +115,7 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the unit benches, the frame_wrap run, synthesis, floorplan and placement with their checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` on the placed layout |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (2 hours 59 minutes in all, 2 hours 8 of them in the sign-off command on 12 cores, in run `16-release`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
+| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (2 hours 59 minutes in all, 2 hours 8 of them in the sign-off command on 12 cores, in run `16-release` on a machine with nothing else running; 4 hours 11 minutes with other runs beside it in run `24-release-1.1`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
 | `make final RELEASE=1.0` | release 1.0's layout, without inferred clock gates, into `build/flow-1.0` (any target of the flow takes `RELEASE`; the default is 1.1, into `build/flow`) |
 | `make own-checks` | the project's checks on a layout: clock trees, Gray buses, clock-gate enables (`gate-enable-report`), SLVT share, outline, scan shift and the four-state reset run (checks of the project) |
 | `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
