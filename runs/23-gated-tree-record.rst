@@ -21,7 +21,7 @@ in). With ``--record`` the record check compares nothing and writes the run's 19
 
 .. code-block:: text
 
-   N/A   lock          there is no ../shared/lock, so nothing was compared (a clone)
+   N/A   lock          (the clone has no lock folder beside it), so nothing was compared
    N/A   frozen        the configuration freezes nothing
    PASS  rebuilt       5 of 5      PASS  size          2 of 2      N/A   antenna  the kit has no antenna rules
    PASS  bench        20 of 20     PASS  structure     7 of 7      PASS  design  14 of 14

@@ -27,7 +27,7 @@ SIGNOFF PASS. What the command printed, shortened (times are seconds from its st
 
    signoff 1.6d: iwf (block, asap7)
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the clone has no lock folder beside it), so nothing was compared
    PASS  rebuilt      5 of 5 items passed, 7 s
    PASS  size         2 of 2 items passed, 106 s
    N/A   antenna      the kit has no antenna rules
