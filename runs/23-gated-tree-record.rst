@@ -17,7 +17,7 @@ Verdict
 
 SIGNOFF PASS, in 2 hours 1 minute on this machine (``-j 12``; the routing check ended last, 7,260 s
 in). With ``--record`` the record check compares nothing and writes the run's 19 figures to
-``runs/signoff.csv``, committed with this record. What the command printed, shortened:
+``runs/signoff.csv``, committed with this record. What the command printed, shortened, with the lock line paraphrased:
 
 .. code-block:: text
 

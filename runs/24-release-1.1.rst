@@ -21,7 +21,8 @@ digit, and the rebuilt LEF, timing models and pin order are byte for byte the co
 Verdict
 -------
 
-SIGNOFF PASS. What the command printed, shortened (times are seconds from its start):
+SIGNOFF PASS. What the command printed, shortened, with the lock line paraphrased (times are
+seconds from its start):
 
 .. code-block:: text
 
