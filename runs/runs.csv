@@ -29,3 +29,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 24-release-1.1,d6f7710,signoff,0.0763,0,0.0096,,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (29 passed; lock N/A in the clone and 3 of 3 on the checkout) in 4 h 11 min with other runs beside it; figures equal run 23's; views rebuilt byte for byte; views-compare on release 1.1's models
 25-release-1.0-views,d6f7710,final,0.0452,0,0.0072,,0,150543,make final RELEASE=1.0 and make handoff RELEASE=1.0 from main: LEF, timing models and pin order equal release 1.0's (78326bd) byte for byte; 6742 hold cells
 26-pin-hold-trial,d6f7710,final,0.0591,0,0.0077,26,0,150543,trial with every pin placed FIRM at release 1.0's position before the pin placer (uncommitted hook); 0 of 1107 pins moved; routed clean; 7387 hold cells; core_clk SS 334.1 ps insertion 74.3 ps skew; signoff --only power slack electrical passed (setup 62.1 ps hold 5.0 ps; standard cells 87.27 mW); not released
+27-ebuf-lone-resets,8f6044f,unit,,,,,,,make unit on the frozen RTL with the elastic buffer bench's lone-reset kinds: +kinds=01000 and +kinds=10000 fail in Verilator and the simulator; the eleven released runs pass
