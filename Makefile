@@ -16,6 +16,7 @@ all: ci
 include mk/flow.mk
 include mk/checks.mk
 include mk/unit.mk
+include mk/eco.mk
 
 # Every landing: the model and its cases, the sign-off command on the sources, the unit benches, the
 # long frame_wrap run, and the flow through placement with its checks, equivalence and the early

@@ -6,11 +6,19 @@ ifndef SYNTHESIS
 include tools/tools.mk
 endif
 
-# Release: 1.1, the default, clocks the registers of load-enabled words through clock gates that
-# synthesis infers (specification, Clocking, Register clock gating); 1.0 builds release 1.0's
-# layout, without them, into a folder of its own. Both come from the same RTL.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+# Release: 1.2, the default, is release 1.1's layout with the elastic buffers' flush handshake
+# fixed by an ECO on its routed database (mk/eco.mk). 1.1 clocks the registers of load-enabled
+# words through clock gates that synthesis infers (specification, Clocking, Register clock gating);
+# 1.0 builds release 1.0's layout, without them, into a folder of its own. Both come from the
+# frozen RTL in rtl/, and release 1.2 starts from release 1.1's layout.
+RELEASE ?= 1.2
+ifeq ($(filter 1.0 1.1 1.2,$(RELEASE)),)
+$(error RELEASE is 1.2, 1.1 or 1.0, not $(RELEASE))
+endif
+# the release whose flow builds the layout, and the folder that holds the final layout
+FLOW_RELEASE = $(if $(filter 1.2,$(RELEASE)),1.1,$(RELEASE))
+ECO_BUILD ?= $(CURDIR)/build/eco
+ifeq ($(FLOW_RELEASE),1.1)
 FLOW_BUILD ?= $(CURDIR)/build/flow
 # gate cell, fewest bits behind one enable, most bits behind one gate (0: one gate for each enable,
 # however wide; the tree builder sizes and buffers the gate's branch)
@@ -18,12 +26,11 @@ CLOCK_GATING = ICGx2_ASAP7_75t_SL 8 0
 # The outline, macros and pins of release 1.0, which the RTL freeze fixed: the floorplan is sized
 # from release 1.0's synthesized cell area with scan flops, not from the smaller gated netlist's
 FLOORPLAN_ARGS = --cell-area 29370.4
-else ifeq ($(RELEASE),1.0)
+else
 FLOW_BUILD ?= $(CURDIR)/build/flow-1.0
 CLOCK_GATING =
-else
-$(error RELEASE is 1.1 or 1.0, not $(RELEASE))
 endif
+LAYOUT_BUILD = $(if $(filter 1.2,$(RELEASE)),$(ECO_BUILD),$(FLOW_BUILD))
 # the equivalence check follows synthesis by its stages, and by its hints once it gates clocks
 SYNTH_HINTS = $(FLOW_BUILD)/synth/$(if $(CLOCK_GATING),hints,stages)
 FLOW_THREADS ?= 8
@@ -35,7 +42,7 @@ ORFS_REPORTS = $(FLOW_BUILD)/reports/asap7/iwf/base
 # that has no scan twin
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) \
-  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) RELEASE=$(RELEASE) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) RELEASE=$(FLOW_RELEASE) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*'
 # Clock tree onwards: the stage settings of flow/route.mk, which reads flow/config.mk
 ORFS_LATE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
@@ -58,7 +65,7 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc 
 $(STAMPS)/synth.sum: $(STAMPS)/release.txt
 $(STAMPS)/release.txt: FORCE_STAMP
 	@mkdir -p $(@D)
-	@echo "release $(RELEASE), clock gating: $(or $(CLOCK_GATING),none), floorplan: $(or $(FLOORPLAN_ARGS),from the netlist)" > $@.new
+	@echo "release $(FLOW_RELEASE), clock gating: $(or $(CLOCK_GATING),none), floorplan: $(or $(FLOORPLAN_ARGS),from the netlist)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(FLOW_BUILD)/synth/iwf.v: $(STAMPS)/synth.sum

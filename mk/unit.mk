@@ -1,15 +1,17 @@
 # Unit benches of tb/unit/runs.txt, each run in Verilator and in the simulator (four states). A run
-# passes only when it prints BENCH PASS; results go to build/unit/results.txt.
+# passes only when it prints BENCH PASS; results go to build/unit/results.txt. For release 1.2 the
+# file lists name the patched copy of the RTL (mk/eco.mk) in place of rtl/.
 
 UNIT_BUILD ?= build/unit
 UNIT_JOBS ?= 4
 UNIT_RUNS ?= tb/unit/runs.txt
 VERILATOR ?= verilator
+UNIT_RTL = $(if $(filter 1.2,$(RELEASE)),$(ECO_RTL),rtl)
 
 .PHONY: unit
 
-unit:
-	@mkdir -p $(UNIT_BUILD)
+unit: $(if $(filter 1.2,$(RELEASE)),eco-rtl)
+	@mkdir -p $(UNIT_BUILD)/lists
 	@test -n '$(value four_state_sim)' || { echo "unit: FAIL: the simulator's command four_state_sim is not defined"; exit 1; }
 	@rm -f $(UNIT_BUILD)/results.txt
 	@status=0; number=0; built=' '; \
@@ -17,6 +19,8 @@ unit:
 	  case "$$top" in ''|\#*) continue ;; esac; \
 	  number=$$((number + 1)); \
 	  name=$$top.$$number; \
+	  sed 's|^rtl/|$(UNIT_RTL)/|' $$list > $(UNIT_BUILD)/lists/$$name.f; \
+	  list=$(UNIT_BUILD)/lists/$$name.f; \
 	  case "$$built" in *" $$top "*) ;; *) \
 	    rm -rf $(UNIT_BUILD)/verilator/$$top; mkdir -p $(UNIT_BUILD)/verilator; \
 	    $(VERILATOR) --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
