@@ -257,3 +257,36 @@ the runs have since shown.
        asynchronous edge still reaching the AXI4-Lite handshake registers, which now read the
        readies before the gate, and the crossing check passes on the layout of run
        ``10-frozen-rtl``
+
+Faults found after release
+--------------------------
+
+A fault found in a released layout gets a row here, with the runs that fail on the release and
+the change that carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 20 12
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - F1
+     - The elastic buffer's flush handshake of releases 1.0 and 1.1. With the write side reset
+       alone, the reset zeroes the write pointer in the cycle that raises the flush request; when
+       the request resolves one read cycle after the pointer, the read side takes one stale entry.
+       With two resets of one side close together, the second flush ends on the acknowledge of the
+       first, so one side moves before the other has zeroed its pointer. A lane that relocks while
+       the core resets reaches this at the top.
+     - serious
+     - Release 1.2 (units document, Elastic buffer flush): a flush request rises only once the
+       acknowledge of any earlier one has fallen, the write pointer is zeroed one cycle after the
+       request, the flush ends one cycle after a new acknowledge with the other pointer seen at
+       zero, and the write side resumes after a read-side flush only once it has seen the read
+       pointer at zero. It is carried into release 1.1's routed layout by an ECO.
+     - ``ebuf_tb +kinds=01000`` and ``+kinds=10000``, failing on the frozen RTL (run
+       ``27-ebuf-lone-resets``) and passing on release 1.2's RTL (run ``28-ebuf-handshake``)
+     - fixed in the RTL of release 1.2

@@ -60,37 +60,37 @@ Registers are 32 bits wide at 4-byte addresses. Unused bits read 0 and ignore wr
 write of an unlisted address completes with ``OKAY`` and reads 0. Byte strobes apply to writable
 fields. Defaults are the values after ``cfg_rst_n``.
 
-======= ================ ====== ========== ======================================================
-offset  name             access default    fields
-======= ================ ====== ========== ======================================================
-0x000   ``ID``           RO     0x49574601 block identifier
-0x004   ``LANE_ENABLE``  RW     0          bits 3:0, lane enable
-0x008   ``CARRIER_ENABLE`` RW   0          bits 15:0, carrier enable
-0x00c   ``LAG_LIMIT``    RW     400        bits 11:0, lag in samples before a carrier is untracked
-0x010   ``STATUS``       RO                bits 3:0 lane locked, bits 7:4 lane frame chosen, bit 8
-                                           timing unit valid, bits 31:16 carriers tracked
-0x014   ``IRQ_STATUS``   W1C    0          bit 0 slip, bit 1 drop, bit 2 lock loss, bit 3 lag
-0x018   ``IRQ_ENABLE``   RW     0          bits 3:0, as ``IRQ_STATUS``
-0x020   ``LANE_OFFSET0`` RW     0          bits 20:0, signed, lane 0 position minus air index
-0x024   ``LANE_OFFSET1`` RW     0          lane 1
-0x028   ``LANE_OFFSET2`` RW     0          lane 2
-0x02c   ``LANE_OFFSET3`` RW     0          lane 3
-0x030   ``AXC_START0``   RW     6          bits 5:0, first container word of lane 0 (6 to 36)
-0x034   ``AXC_START1``   RW     6          lane 1
-0x038   ``AXC_START2``   RW     6          lane 2
-0x03c   ``AXC_START3``   RW     6          lane 3
-0x040   ``MAC_DST_HI``   RW     0x0200     bits 15:8 destination MAC byte 0 (sent first),
-                                           bits 7:0 byte 1
-0x044   ``MAC_DST_LO``   RW     0x00000001 destination MAC bytes 2 (bits 31:24) to 5 (bits 7:0)
-0x048   ``MAC_SRC_HI``   RW     0x0200     bits 15:0, source MAC bytes 0 and 1
-0x04c   ``MAC_SRC_LO``   RW     0x00000002 source MAC bytes 2 to 5
-0x080   ``EAXC_ID0..15`` RW     c          bits 15:0, eAxC ID of carrier ``c`` at 0x080 + 4c
-0x100   ``DROP_COUNT``   RO     0          carrier-symbols dropped (ring slack or stale epoch)
-0x104   ``SLIP_COUNT``   RO     0          elastic buffer writes dropped, all lanes
-0x108   ``LAG_COUNT``    RO     0          carriers untracked for lag
-0x10c   ``LOCK_COUNT``   RO     0          lock losses, all lanes
-0x110   ``PACKET_COUNT`` RO     0          packets sent
-======= ================ ====== ========== ======================================================
+======= ================== ====== ========== ======================================================
+offset  name               access default    fields
+======= ================== ====== ========== ======================================================
+0x000   ``ID``             RO     0x49574601 block identifier
+0x004   ``LANE_ENABLE``    RW     0          bits 3:0, lane enable
+0x008   ``CARRIER_ENABLE`` RW     0          bits 15:0, carrier enable
+0x00c   ``LAG_LIMIT``      RW     400        bits 11:0, lag in samples before a carrier is untracked
+0x010   ``STATUS``         RO                bits 3:0 lane locked, bits 7:4 lane frame chosen, bit 8
+                                             timing unit valid, bits 31:16 carriers tracked
+0x014   ``IRQ_STATUS``     W1C    0          bit 0 slip, bit 1 drop, bit 2 lock loss, bit 3 lag
+0x018   ``IRQ_ENABLE``     RW     0          bits 3:0, as ``IRQ_STATUS``
+0x020   ``LANE_OFFSET0``   RW     0          bits 20:0, signed, lane 0 position minus air index
+0x024   ``LANE_OFFSET1``   RW     0          lane 1
+0x028   ``LANE_OFFSET2``   RW     0          lane 2
+0x02c   ``LANE_OFFSET3``   RW     0          lane 3
+0x030   ``AXC_START0``     RW     6          bits 5:0, first container word of lane 0 (6 to 36)
+0x034   ``AXC_START1``     RW     6          lane 1
+0x038   ``AXC_START2``     RW     6          lane 2
+0x03c   ``AXC_START3``     RW     6          lane 3
+0x040   ``MAC_DST_HI``     RW     0x0200     bits 15:8 destination MAC byte 0 (sent first),
+                                             bits 7:0 byte 1
+0x044   ``MAC_DST_LO``     RW     0x00000001 destination MAC bytes 2 (bits 31:24) to 5 (bits 7:0)
+0x048   ``MAC_SRC_HI``     RW     0x0200     bits 15:0, source MAC bytes 0 and 1
+0x04c   ``MAC_SRC_LO``     RW     0x00000002 source MAC bytes 2 to 5
+0x080   ``EAXC_ID0..15``   RW     c          bits 15:0, eAxC ID of carrier ``c`` at 0x080 + 4c
+0x100   ``DROP_COUNT``     RO     0          carrier-symbols dropped (ring slack or stale epoch)
+0x104   ``SLIP_COUNT``     RO     0          elastic buffer writes dropped, all lanes
+0x108   ``LAG_COUNT``      RO     0          carriers untracked for lag
+0x10c   ``LOCK_COUNT``     RO     0          lock losses, all lanes
+0x110   ``PACKET_COUNT``   RO     0          packets sent
+======= ================== ====== ========== ======================================================
 
 Counters are 16 bits, wrap, and are cleared by ``core_rst_n``. An ``IRQ_STATUS`` bit is set when its
 counter changes, and stays set until written with 1. A change to zero from a value below 0xfff0 can
@@ -127,6 +127,9 @@ lane loses lock                                  its carriers are untracked at o
 lane ``L`` reset alone                           as lock loss, and its buffer is emptied; with
                                                  ``rx_clkL`` stopped the lane shows no lock
                                                  after the release until it locks again
+lane and core resets close together, in any      each empties the lane's buffer from both sides;
+order, of any length and spacing                 no entry written before the later reset is
+                                                 read after it, and no entry is read twice
 core reset                                       ``m_axis_tvalid`` falls at once, the packet in
                                                  flight is cut, all carriers rejoin after release
 register reset                                   every carrier is disabled; the symbol already

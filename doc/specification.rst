@@ -202,6 +202,13 @@ number and the position of its first sample, and marks the first entry after a l
 entries, Gray-coded pointers and two-flop synchronizers. A write into a full buffer is dropped and
 counted as a slip. The core side reads one entry at a time and unpacks one sample a cycle.
 
+A reset of either side flushes the buffer. That side stops at once, and a request and acknowledge
+between the sides bring both pointers to zero, each seen by the other side, before either side moves
+again, whatever the order, length and spacing of the lane and core resets. The read side takes no
+entry written before the reset once the request has crossed, a few read cycles after the reset. A
+flush takes about 20 ns, and writes presented during it are dropped without a slip. The handshake
+relies on the write clock being the slower one (units document, Elastic buffer flush).
+
 Air index and link offset
 -------------------------
 
@@ -463,6 +470,15 @@ The RTL is frozen at commit df681dd. A later change to it needs a reason from a 
 review or a failing test, and its commit gives that reason. The outline that goes with the freeze
 is a die of 474.12 x 317.52 um (150,543 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
 utilization.
+
+The one change since is release 1.2's flush handshake of ``lane_ebuf``. Its reason is two failing
+runs of the elastic buffer's unit bench on the frozen RTL, ``ebuf_tb +kinds=01000`` (a write-side
+reset alone lets the read side take a stale entry) and ``ebuf_tb +kinds=10000`` (two resets of one
+side close together end the second flush on the first acknowledge), both in ``make unit`` since
+commit 8f6044f (run ``27-ebuf-lone-resets``). The change is kept as the patch
+``eco/lane_ebuf.patch``, which the build applies to a copy of ``rtl/``, so that ``rtl/`` stays the
+frozen RTL from which release 1.1's layout is rebuilt, and release 1.2 is that layout with the
+change made by an ECO (units document, Elastic buffer flush).
 
 Release
 -------

@@ -28,17 +28,79 @@ regfile_64x64  shuffle store, fakeregfile_64x64
 Elastic buffer entry
 --------------------
 
-============ ======= ==========================================================
-bits         field   meaning
-============ ======= ==========================================================
-115          first   first entry after the lane locked
-114:94       position frame position of sample 0
+============ ========= ==========================================================
+bits         field     meaning
+============ ========= ==========================================================
+115          first     first entry after the lane locked
+114:94       position  frame position of sample 0
 93:92        container container, so carrier ``4L + container``
-91:90        count   samples in the entry, 1 to 3
-89:60        sample0 ``{I, Q}`` at ``position``
-59:30        sample1 at ``position + 1``
-29:0         sample2 at ``position + 2``
-============ ======= ==========================================================
+91:90        count     samples in the entry, 1 to 3
+89:60        sample0   ``{I, Q}`` at ``position``
+59:30        sample1   at ``position + 1``
+29:0         sample2   at ``position + 2``
+============ ========= ==========================================================
+
+Elastic buffer flush
+--------------------
+
+Each side of ``lane_ebuf`` is reset by either domain's reset input, through that domain's reset
+synchronizers, so a lane reset or a core reset reaches both sides, a few cycles apart and in either
+order. A reset of one side must throw away what the buffer holds and leave both pointers at zero, and
+neither side may move before it has seen the other's pointer at zero. Otherwise the read side can
+take an entry that was written before the reset, or the write side can write against a stale read
+pointer. Release 1.2 changes the handshake for this (the frozen RTL failed ``ebuf_tb +kinds=01000``
+and ``+kinds=10000``, run ``27-ebuf-lone-resets``).
+
+Each side has three handshake registers: ``flush`` (this side is flushing and stopped), ``request``
+and ``ack`` (this side's answer to the other side's request). They cross in the two state
+synchronizers beside the Gray pointers. A flush goes like this, for the write side (the read side
+mirrors it):
+
+1. The reset sets ``write_flush``. The write side stops at once and its pointer stays where it was
+   for that cycle. From the next cycle on, ``write_flush`` holds the write pointer at zero.
+2. ``write_request`` rises once ``read_ack`` is seen low, during the reset too.
+3. The read side stops and zeroes its pointer as soon as it sees the flush or the request, drops a
+   waiting entry, and acknowledges the request.
+4. The write side ends its flush one cycle after it sees ``read_ack``, and only with the read
+   pointer seen at zero. The acknowledge is used one cycle late so that the read pointer it covers
+   has crossed as well. The flush cannot end while the side is still in reset.
+5. The read side reads again once it sees both ``write_flush`` and ``write_request`` low. By then
+   the zeroed write pointer has crossed too.
+
+A read-side flush differs in two places. The read pointer is zeroed only while the write side's
+acknowledge is seen, because the write side has stopped by then. And the write side holds its
+acknowledge, and keeps writing stopped, until it has seen the read pointer at zero, so that no write
+is made against a stale read pointer. The read side cannot move before the write side writes, so
+that zero is always seen.
+
+Why this holds for any order, length and spacing of the resets:
+
+* A request rises only once the other side's acknowledge of any earlier request has been seen low,
+  so an acknowledge that ends a flush always answers that flush's request. The frozen RTL ended a
+  second flush on the acknowledge of the first (``+kinds=10000``). The acknowledge of an earlier
+  request always falls, because it follows the request, which stays low until then. On the read
+  side the rule is needed: without it an old acknowledge of the write side ends a second read-side
+  flush early, and old entries are read again (a hand mutant without it fails ``+kinds=10000``).
+  On the write side an old acknowledge is
+  harmless, because the read side zeroes its pointer on the write side's flush itself, and a hand
+  mutant without the rule there passes every run (verification plan, Elastic buffer flush
+  handshake).
+* The write pointer goes to zero one write cycle after the flush request is raised, and the write
+  clock (368.64 MHz) is slower than the read clock (1062.5 MHz). The read side therefore sees the
+  request no later than the zeroed pointer, in the same cycle at worst, and the request wins. The
+  frozen RTL zeroed the pointer in the reset's own cycle, and a request that resolved one cycle late
+  let the read side take a stale entry (``+kinds=01000``). This is the one place where the clock
+  ratio matters: a write clock faster than the read clock would need the pointer held longer.
+* A pointer is zeroed only while the other side is stopped, and a side checks the other's pointer
+  at zero after the acknowledge that stops it, so a pointer that it has seen at zero cannot have
+  moved since.
+* A second reset during a flush only sets ``flush`` again. The request stays as it was, no pointer
+  moves, and the flush ends after the last reset on an acknowledge of its own request.
+
+A flush of either side takes about 20 ns with the plain synchronizers and the two clocks' nominal
+frequencies, and about 10 ns more when it must wait for an earlier acknowledge to fall.
+Writes presented during a flush are dropped without a slip, as a lane that has just been reset has
+no lock and sends no entries.
 
 Signals between units
 ---------------------

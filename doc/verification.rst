@@ -301,10 +301,41 @@ lag_rejoin       ``rx_clk2`` held low for 544 samples: ``LAG_COUNT`` reaches 4 a
                  11 leave the tracked set, then rejoin within two symbols after the lane relocks
 lag_limit_rejoin the lane stays locked and 544 samples late, and rejoins within two symbols once
                  ``LAG_LIMIT`` is raised to 1,000
+lane_core_reset  lane 1's clock locked at three core periods, core edge 13 ps after the lane edge;
+                 in symbol 1 a lane reset pulse of 2.5 ns, then 17 ns after its end a core reset
+                 pulse of 0.5 ns. Symbol 0 comes whole, symbol 1 not at all, and every packet of
+                 symbols 2 and 3 of all sixteen carriers bit-matches the reference model, with no
+                 drop, slip or lag
+lane_reset_alone the same lane pulse alone, with the other three lanes carrying traffic: their
+                 packets of symbols 0 to 3 all come and bit-match, with unbroken sequence numbers;
+                 the reset lane misses symbol 1 only and matches again in symbols 2 and 3, and
+                 ``LOCK_COUNT`` is 1
 ================ ===============================================================================
 
+In the two reset runs the lane sends its samples inverted for the two basic frames before its
+reset. Samples are a function of their air index, so an entry left in the buffer at the flush would
+otherwise look right in a packet. The packet monitor compares each packet byte for byte with the
+model's packet for its carrier and symbol (sequence byte aside), and checks order, duplicates,
+sequence numbers, ``tkeep`` and ``tlast``. Plusargs set the lane, clock ratio, edge offset, pulse
+lengths and gap (``+reset_ratio``, ``+edge_skew_ps``, ``+reset_gap_ps`` and others).
+
+Both reset runs pass on the frozen RTL and on release 1.2's, in Verilator and in the simulator.
+``lane_core_reset`` did not reproduce the stale read of the earlier top run in about 1,500 draws of
+phase, edge offset, gap, pulse lengths and lane on the frozen RTL, with a probe inside the buffer
+that was seen to flag stale reads on ``ebuf_tb +kinds=01000``. In RTL simulation the top's
+synchronizers are plain flop pairs, so the zeroed write pointer and the flush request always cross
+in the same read cycle, and the fault needs the request to resolve a cycle late, which only the unit
+bench's synchronizer model gives. The run is kept as the top-level case of the fault. Note that a
+single stale entry carries its own old frame position and would fall in symbol 1, which is never
+sent, so no port-level check could see it. Draws at lane-to-core ratios of 1.5 and 2 run the lane
+faster than its 368.64 MHz and slip, as they must.
+
 Each check of the second testbench has a name, and ``+inject=NAME`` makes its expectation wrong;
-every one was seen to fail the run that way.
+every one was seen to fail the run that way. The reset runs also fail with
+``+inject=inverted_after_flush`` (the inverted samples run on into symbol 2: ``carrier 4 symbol 2
+differs from the reference from beat 2 on``) and ``+inject=other_lane_error`` (a bad header on
+lane 2 in symbol 2: ``no packet for carrier 8 symbol 2``), and with a missing or malformed
+``+expected=`` file.
 
 Unit benches
 ------------
@@ -331,7 +362,9 @@ bench                        checks
 Each unit bench was seen to fail on a corrupted expectation (``+corrupt`` or a flipped vector).
 
 ``make unit`` runs every line of ``tb/unit/runs.txt`` in Verilator and in the simulator, and each
-run must end on ``BENCH PASS``. All eleven runs pass in both, in about 2.5 minutes.
+run must end on ``BENCH PASS``. For release 1.2 the runs take the patched copy of the RTL. All
+thirteen runs pass in both, in about 3 minutes (run ``28-ebuf-handshake``); on the frozen RTL the two
+lone-reset runs of the elastic buffer fail and the other eleven pass (run ``27-ebuf-lone-resets``).
 
 The ring read bench failed for a long time on the frozen RTL, with every window that it read taken
 as stale (22 of 22). The fault was in the bench: the ring bank gained its reset input after the
@@ -375,9 +408,13 @@ write_rereset  the write side alone, then again once the reader holds its eighth
                handshake synchronizer into the write side 2 to 12 cycles longer: the read side's
                acknowledge is still high, and its pointer stands at 8, which reads as full
                against a write pointer back at zero
+top, kinds     ``+kinds=01000``: resets of one side alone for 1 to 4 cycles; ``+kinds=10000``:
+01000, 10000   two such resets, of one side or of each, 0 to 40 read cycles apart. Neither is a
+               reset that the top applies on its own, but both are reached at the top when lane
+               and core resets meet, and the buffer's header promises both
 ============== ==================================================================================
 
-Three guards of the handshake survived as hand mutants before this bench: the write side leaving
+On the frozen RTL, three guards of the handshake survived as hand mutants before this bench: the write side leaving
 its flush without ``read_gray_sync == 0`` (write guard), the read side leaving its flush without
 ``write_gray_sync == 0`` (read guard), and the slip output taken straight from the synchronizer
 instead of one cycle later (slip delay). Each was applied by hand to a copy of ``lane_ebuf.sv``
@@ -397,6 +434,38 @@ frozen RTL     all runs pass  all four runs pass (seeds 1 to 4 in Verilator, see
 
 With ``+corrupt`` the top run fails with ``entry 565 read after entry 564``.
 
+Release 1.2's handshake was tried the same way, with hand mutants of a copy of the patched
+``lane_ebuf.sv`` outside the project, each run in Verilator through the top run, both lone-reset
+kinds, slip_flush and both rereset runs with and without the longer synchronizer:
+
+======================================= ==========================================================
+mutant                                  result
+======================================= ==========================================================
+write pointer zeroed in the reset's     ``+kinds=01000`` fails, case 1, with
+own cycle (the frozen RTL's way)        ``entry 8736 read after entry 8743``, and ``+kinds=10000``
+                                        fails too
+read request raised without waiting     ``+kinds=10000`` fails, case 0, with
+for the write acknowledge to fall       ``entry 218 read after entry 225``
+slip taken straight from the            slip_flush and both lone-reset kinds fail, with
+synchronizer                            ``slip while the buffer could not be full``
+write request raised without waiting    every run passes
+for the read acknowledge to fall
+write or read flush ended without the   every run passes
+other pointer seen at zero
+write or read flush ended on the        every run passes
+acknowledge as it arrives, not one
+cycle later
+======================================= ==========================================================
+
+The surviving ones are guards that other parts of the handshake already imply as long as two
+synchronizers of one clock differ by one cycle at most, which is what the model allows and what two
+plain flop pairs give. A flush ends one cycle after the acknowledge, so the other pointer is already
+seen at zero then, and one cycle late, the acknowledge still follows the other pointer's zeroing.
+On the write side, the read side zeroes its pointer on the write side's own flush request, so an
+old acknowledge cannot leave the pointers apart. They stay in the RTL as a margin against a
+synchronizer that resolves later than that, which no bench here can show, and they are listed
+among the weaknesses in the README.
+
 What is not covered
 -------------------
 
@@ -408,32 +477,30 @@ What is not covered
 * Metastability at a reset edge cannot be shown in RTL simulation. The reset structure is held
   by the sign-off's crossing check instead.
 * The elastic buffer's flush handshake guards are reached only by the elastic buffer unit bench,
-  with its synchronizer model. The top-level benches never need them, because every reset input
-  reaches both sides of the buffer through the reset synchronizers, the read side first. A mutant
-  of these guards in the sign-off's draw would survive there, since sign-off does not run the unit
-  benches.
-* The buffer's header says that both pointers are zero before either side moves again, whatever
-  the order and length of the two resets. That holds for the resets that the top applies, but not
-  for one side reset alone. With a reset of the write side alone, a flush request that resolves one
-  cycle after the zeroed write pointer lets the read side take one stale entry (``ebuf_tb
-  +kinds=01000`` fails). Two resets of one side alone within about 40 read cycles fail even with
-  the plain synchronizers (``+kinds=10000``): the read side leaves its second flush on the
-  acknowledge of the first while the write pointer is still zero, and the write side zeroes its
-  pointer again after reading has resumed. Neither run is in ``make unit``.
-* One draw of an earlier form of the top run failed once on the frozen RTL: a lane reset pulse of
-  2.5 ns and, 17 ns later, a core reset pulse of 0.5 ns, at a clock ratio of 3 with edges 13 ps
-  apart. The read side left its flush on the acknowledge of the first one, and the write side's
-  flush request then resolved one cycle after its zeroed pointer, so one stale entry was read. The
-  final top run with gaps from 0 (``+reset_gap_ps=0``) passed with twelve seeds and did not repeat
-  it.
+  with its synchronizer model. The top-level benches do not need them for the resets that they
+  apply, because every reset input reaches both sides of the buffer through the reset
+  synchronizers, the read side first. A mutant of these guards in the sign-off's draw would survive
+  there, since sign-off does not run the unit benches. Five of release 1.2's guards are implied by
+  the others under the model and survive as hand mutants (Elastic buffer flush handshake above).
+* The frozen RTL's two lone-reset faults of the elastic buffer (run ``27-ebuf-lone-resets``) are
+  fixed in release 1.2, whose RTL passes ``ebuf_tb +kinds=01000`` and ``+kinds=10000`` in both
+  simulators. The top-level sequence that showed one of them once (a lane reset pulse of 2.5 ns
+  and, 17 ns later, a core reset pulse of 0.5 ns, at a clock ratio of 3 with edges 13 ps apart) is a
+  directed run of the second bench (``lane_core_reset``). It did not reproduce the stale read on the
+  frozen RTL, since the top's plain synchronizers never resolve a request late, so the fault and its
+  fix are shown by the unit bench alone.
 * ``IRQ_STATUS`` written with 1 in the cycle of a new event of that bit cannot be timed from the
   ports, and the 16-bit counters are never driven to their wrap. No run causes an elastic buffer
   slip, so ``SLIP_COUNT`` and the slip bit are only seen at zero.
 * The scan ports are held at 0, and ``test_mode`` is never raised in the testbench.
 * Mutant survivors and the coverage figures are listed in the pending files with their counts.
 
-Seven mutants of the sign-off draw change nothing that a port or register shows in zero-delay
-simulation, so no run can catch them:
+Seven mutants of the sign-off draw on the frozen RTL change nothing that a port or register shows
+in zero-delay simulation, so no run can catch them. The draw on release 1.2's RTL catches 27 of 30 in all and 19
+of 20 in control, and 90% of each by the first bench alone (run ``28-ebuf-handshake``). The
+survivors that sign-off names are the rotator clip test, the shuffle write clock, the ring read
+group's gate reset and the scheduler's symbol number, all in the table below. The elastic buffer's pointer resets are gone from release 1.2,
+whose pointers have no reset.
 
 =================================== ===============================================================
 mutant                              why no output changes

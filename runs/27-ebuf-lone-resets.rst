@@ -1,5 +1,5 @@
 Elastic buffer resets of one side alone, failing on the frozen RTL
-=================================================================
+==================================================================
 
 The header of ``lane_ebuf`` says that both pointers are zero before either side moves again,
 whatever the order and length of the two resets. The buffer's unit bench has two reset kinds that
