@@ -34,8 +34,8 @@ model-test:
 	$(PYTHON) -m unittest discover -s tests/model -p 'test_*.py'
 
 # sign-off command on the sources alone
-bench-signoff:
-	signoff run signoff/iwf.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+bench-signoff: $(if $(filter 1.2,$(RELEASE)),eco-rtl)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 clean:
 	rm -rf $(BUILD)/*

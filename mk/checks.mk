@@ -110,13 +110,14 @@ FRAME_WRAP_BUILD ?= $(CHECKS_BUILD)/frame_wrap
 FRAME_WRAP_EXTRA ?=
 VERILATOR ?= verilator
 
-frame-wrap:
+frame-wrap: $(if $(filter 1.2,$(RELEASE)),eco-rtl)
 	@rm -rf $(FRAME_WRAP_BUILD) && mkdir -p $(FRAME_WRAP_BUILD)
+	@sed 's|^rtl/|$(BENCH_RTL)/|' tb/files.f > $(FRAME_WRAP_BUILD)/files.f
 	@test -n '$(value four_state_sim)' || { echo "frame-wrap: FAIL: the simulator's command four_state_sim is not defined"; exit 1; }
 	@status=0; \
 	start=$$(date +%s); \
 	$(VERILATOR) --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
-	  --Mdir $(FRAME_WRAP_BUILD)/verilator --top-module iwf_tb -o sim -f tb/files.f \
+	  --Mdir $(FRAME_WRAP_BUILD)/verilator --top-module iwf_tb -o sim -f $(FRAME_WRAP_BUILD)/files.f \
 	  > $(FRAME_WRAP_BUILD)/verilator_build.log 2>&1 || echo "frame-wrap: Verilator build failed"; \
 	built=$$(date +%s); \
 	$(FRAME_WRAP_BUILD)/verilator/sim +test=frame_wrap $(FRAME_WRAP_EXTRA) > $(FRAME_WRAP_BUILD)/verilator.log 2>&1 \
@@ -124,7 +125,7 @@ frame-wrap:
 	echo "frame_wrap: Verilator $$verdict, build $$((built - start)) s, run $$(( $$(date +%s) - built )) s" \
 	  | tee $(FRAME_WRAP_BUILD)/results.txt; \
 	start=$$(date +%s); \
-	$(call four_state_sim,tb/files.f,iwf_tb) +test=frame_wrap $(FRAME_WRAP_EXTRA) > $(FRAME_WRAP_BUILD)/sim.log 2>&1 \
+	$(call four_state_sim,$(FRAME_WRAP_BUILD)/files.f,iwf_tb) +test=frame_wrap $(FRAME_WRAP_EXTRA) > $(FRAME_WRAP_BUILD)/sim.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(FRAME_WRAP_BUILD)/sim.log && verdict=pass || { verdict=FAIL; status=1; }; \
 	echo "frame_wrap: simulator $$verdict, build and run $$(( $$(date +%s) - start )) s" | tee -a $(FRAME_WRAP_BUILD)/results.txt; \
 	grep -h '^BENCH\|^ERROR' $(FRAME_WRAP_BUILD)/verilator.log $(FRAME_WRAP_BUILD)/sim.log | head -6 || true; \

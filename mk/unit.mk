@@ -6,7 +6,7 @@ UNIT_BUILD ?= build/unit
 UNIT_JOBS ?= 4
 UNIT_RUNS ?= tb/unit/runs.txt
 VERILATOR ?= verilator
-UNIT_RTL = $(if $(filter 1.2,$(RELEASE)),$(ECO_RTL),rtl)
+BENCH_RTL = $(if $(filter 1.2,$(RELEASE)),$(ECO_RTL),rtl)
 
 .PHONY: unit
 
@@ -19,7 +19,7 @@ unit: $(if $(filter 1.2,$(RELEASE)),eco-rtl)
 	  case "$$top" in ''|\#*) continue ;; esac; \
 	  number=$$((number + 1)); \
 	  name=$$top.$$number; \
-	  sed 's|^rtl/|$(UNIT_RTL)/|' $$list > $(UNIT_BUILD)/lists/$$name.f; \
+	  sed 's|^rtl/|$(BENCH_RTL)/|' $$list > $(UNIT_BUILD)/lists/$$name.f; \
 	  list=$(UNIT_BUILD)/lists/$$name.f; \
 	  case "$$built" in *" $$top "*) ;; *) \
 	    rm -rf $(UNIT_BUILD)/verilator/$$top; mkdir -p $(UNIT_BUILD)/verilator; \
