@@ -31,6 +31,8 @@ FLOW_BUILD ?= $(CURDIR)/build/flow-1.0
 CLOCK_GATING =
 endif
 LAYOUT_BUILD = $(if $(filter 1.2,$(RELEASE)),$(ECO_BUILD),$(FLOW_BUILD))
+# the sign-off configuration of the release: release 1.2 has its own, with the ECO's frozen set
+SIGNOFF_CONFIG = $(if $(filter 1.2,$(RELEASE)),signoff/iwf-eco.toml,signoff/iwf.toml)
 # the equivalence check follows synthesis by its stages, and by its hints once it gates clocks
 SYNTH_HINTS = $(FLOW_BUILD)/synth/$(if $(CLOCK_GATING),hints,stages)
 FLOW_THREADS ?= 8
@@ -193,7 +195,7 @@ final: $(FLOW_BUILD)/final.def
 # Hand-off views from the final database: timing models one corner a session, so that the fast view
 # keeps its own clock-to-output, and each mode's constraints against the built tree. The views that
 # are committed get a first line that names their generator in place of the tool's own.
-HANDOFF ?= $(FLOW_BUILD)/handoff
+HANDOFF ?= $(LAYOUT_BUILD)/handoff
 ORFS_VIEWS = $(subst flow/config.mk,flow/views.mk,$(ORFS))
 LEF_GENERATOR = \# Abstract of iwf, written by flow/abstract.tcl (make handoff) from the final database
 LIBERTY_GENERATOR = /* Timing model of iwf in functional mode at $$name, written by flow/abstract.tcl (make handoff) from the final database */
@@ -295,20 +297,22 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 # Every stage from the sources, the project's own checks on the final layout, the hand-off views,
 # which the rebuilt check compares, and then the sign-off command. Each part runs however the one
 # before it ended, and any failure fails, so the hand-off does not run a failed final stage again.
-# SIGNOFF_FLAGS go to the sign-off command (--release, --record).
+# Release 1.2 judges the ECO's layout in build/eco, against the patched RTL. SIGNOFF_FLAGS go to the
+# sign-off command (--release, --record).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_SPEF=$(FLOW_BUILD)/final_max.spef \
-  CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(FLOW_BUILD)/final.v
+FINAL_EQUIVALENCE = $(if $(filter 1.2,$(RELEASE)),equivalence-eco,equivalence-final)
+FINAL_CHECKS = CHECK_DEF=$(LAYOUT_BUILD)/final.def CHECK_SPEF=$(LAYOUT_BUILD)/final_max.spef \
+  CHECK_PLACED_DEF=$(FLOW_BUILD)/placed.def CHECK_SCAN_NETLIST=$(LAYOUT_BUILD)/final.v
 signoff:
 	status=0; \
 	$(MAKE) final || status=1; \
-	$(MAKE) equivalence-final -o $(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) $(FINAL_EQUIVALENCE) -o $(LAYOUT_BUILD)/final.def || status=1; \
 	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) handoff -o $(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) handoff $(if $(filter 1.2,$(RELEASE)),FLOW_BUILD=$(ECO_BUILD)) -o $(LAYOUT_BUILD)/final.def || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	exit $$status
 
 # The sign-off command alone, a target of its own so that make -n signoff only prints it
 signoff-run:
-	signoff run signoff/iwf.toml -j $(SIGNOFF_JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(LAYOUT_BUILD) $(SIGNOFF_FLAGS)
