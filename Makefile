@@ -1,7 +1,8 @@
 # Nesosilicate-IWF build
 #   make ci        what CI runs on every landing
-#   make signoff   every level from a clean checkout to GDS, the own checks, the hand-off views, then
-#                  the sign-off command (SIGNOFF_FLAGS=--record or --release, each a run of its own)
+#   make signoff   every level from a clean checkout to GDS, the ECO of release 1.2, the own checks,
+#                  the hand-off views, then the sign-off command (SIGNOFF_FLAGS=--record or --release,
+#                  each a run of its own)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -20,8 +21,8 @@ include mk/eco.mk
 
 # Every landing: the model and its cases, the sign-off command on the sources, the unit benches, the
 # long frame_wrap run, and the flow through placement with its checks, equivalence and the early
-# sign-off
-ci: check-cases model-test bench-signoff unit frame-wrap flow-ci
+# sign-off, and for release 1.2 the synthesis of the patched RTL that its ECO takes
+ci: check-cases model-test bench-signoff unit frame-wrap flow-ci $(if $(filter 1.2,$(RELEASE)),eco-synth)
 
 # reference model and its generated cases
 cases:
@@ -44,5 +45,5 @@ clean:
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 720x -colors 64 -strip $@
 
-doc/images/routed.png: $(FLOW_BUILD)/routed.png
+doc/images/routed.png: $(LAYOUT_BUILD)/routed.png
 	convert $< -resize 720x -colors 64 -strip $@

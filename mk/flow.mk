@@ -289,10 +289,10 @@ views-compare:
 	@cat $(HANDOFF)/views_compare.txt
 
 # Picture of the routed layout
-route-picture: $(FLOW_BUILD)/routed.png
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+route-picture: $(LAYOUT_BUILD)/routed.png
+$(LAYOUT_BUILD)/routed.png: $(LAYOUT_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
-	  > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1)
+	  > $(LAYOUT_BUILD)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_BUILD)/routed_picture.log; exit 1)
 
 # Every stage from the sources, the project's own checks on the final layout, the hand-off views,
 # which the rebuilt check compares, and then the sign-off command. Each part runs however the one
