@@ -8,6 +8,30 @@ runs straight through the block from south to north. What the ports carry is in 
 specification, and the function behind them in the specification. This note says what the chip must
 provide and what it may rely on.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake fixed by an ECO
+(specification, RTL freeze; units document, Elastic buffer flush). It is not yet signed off (the
+README has its status). For the chip it changes:
+
+* Nothing at the pins. The outline, the supply pins, every signal pin's shape, layer and position
+  and the pin order are release 1.1's, and the rebuilt ``views/iwf.lef`` and ``views/iwf_pins.csv``
+  are byte for byte release 1.1's.
+* Reset behaviour. A lane reset, a core reset, or both in any order, length and spacing, now
+  always empty the lane's buffer from both sides, and the core never reads an entry written before
+  the later reset, nor one entry twice. Before, a lane reset on its own, or two resets of one side
+  close together, could pass one stale entry to the core. The chip's reset rules (Resets, below)
+  are unchanged. A flush takes about 20 ns, far less than a lane needs to lock again.
+* Spare cells. 455 spare cells in 35 groups stand over the core for later fixes in metal alone
+  (specification, Floorplan and clock trees). Their 35 flops are on their domains' clock trees and
+  scan chains, together with the ECO's 32 new registers, so some chains are a few flops longer
+  than in release 1.1. The spares' gate inputs are tied low and their outputs are open.
+* Timing. The worst setup slack at SS is +40.9 ps against release 1.1's +76.3 ps, inside the
+  block on a lane's new read enable. Clock insertion and skew of ``core_clk`` are unchanged, and the
+  lane clocks' worst insertion rises from 197.0 to 207.9 ps at SS. The timing models are rebuilt
+  from the new layout. The views-compare table below is still release 1.1's.
+
 Release 1.1
 -----------
 

@@ -463,6 +463,24 @@ The sixteen scan chains each stay in one clock domain (0 to 10 on ``core_clk``, 
 clock-leaf order once the tree stands, so that a shift path rarely crosses two leaves and needs no
 hold cell.
 
+Release 1.2 changes none of this. Its ECO adds the elastic buffers' new cells in free sites beside
+the cells they replace, with every cell of release 1.1 where it was, and seeds spare cells for
+later fixes in metal alone. The spares stand in 35 groups on a grid of seven columns (20 to 452 um
+from the die's west edge, 72 um apart) and five rows (14, 67, 154, 241 and 291 um from its south
+edge). A point that falls on an SRAM or its 4 um halo moves sideways to the nearer free side,
+so the lane front ends, the ring channels, the middle band and the south-east each have a group
+within about 50 um of any cell.
+
+Each group holds what a small fix needs, two or three gates deep: two inverters, a buffer
+(BUFx4f), two NAND2 and two NOR2, an AOI21 and an OAI21, an AOI22, an AO22 that serves as a
+multiplexer with one of the inverters (the kit has no MUX2), and one scan flop (SDFHx1), with a
+tie cell that holds every gate input low. All are RVT, so the SLVT share does not grow. The gates
+are kept from repair and buffering, and their outputs are open. The flop is left free for the
+tree builder, which stops on a kept flop, and sits on a nearby leaf of its domain's tree and in
+that domain's scan chain, so that a fix can use it without new clock or scan wiring. The 455
+spare cells (35 of them flops) are 0.3% of the block's cells. With their inputs low and only
+the flops clocked they add leakage and clock load alone.
+
 RTL freeze
 ----------
 
