@@ -91,10 +91,11 @@ scan-shift:
 	  --build $(CHECKS_BUILD)/scan --report $(CHECKS_BUILD)/scan_shift.txt --jobs $(CHECKS_THREADS)
 
 # Four-state reset run of the RTL in the simulator
-RESET_X_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+# the release's RTL: the patched copy for release 1.2
+RESET_X_FILES = $(patsubst rtl/%,$(BENCH_RTL)/%,$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))) \
   $(wildcard macros/*.v) $(wildcard tb/cells/*.sv) tb/xcheck/reset_x_tb.sv
 
-reset-x:
+reset-x: $(if $(filter 1.2,$(RELEASE)),eco-rtl)
 	@mkdir -p $(CHECKS_BUILD)/reset_x
 	@test -n '$(value four_state_sim)' || { echo "reset-x: FAIL: the simulator's command four_state_sim is not defined"; exit 1; }
 	@printf '%s\n' $(RESET_X_FILES) > $(CHECKS_BUILD)/reset_x/files.f

@@ -30,7 +30,7 @@ $(ECO_STAMPS)/$(1).sum: FORCE_STAMP
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: eco-synth eco eco-final equivalence-eco
+.PHONY: eco-synth eco-patch eco-final equivalence-eco
 
 ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc /opt/signoff/sdc.tcl \
   $(ECO_STAMPS)/settings.txt
@@ -86,7 +86,7 @@ $(ECO_BUILD)/eco.done: $(ECO_STAMPS)/eco.sum
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_BUILD)/
 	touch $@
-eco: $(ECO_BUILD)/eco.done
+eco-patch: $(ECO_BUILD)/eco.done
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO, with the final stage of mk/flow.mk
 ECO_FINAL_INPUTS = $(ECO_STAMPS)/eco.sum flow/final_prepare.tcl flow/final_report.tcl flow/gds_pins.py
