@@ -31,3 +31,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26-pin-hold-trial,d6f7710,final,0.0591,0,0.0077,26,0,150543,trial with every pin placed FIRM at release 1.0's position before the pin placer (uncommitted hook); 0 of 1107 pins moved; routed clean; 7387 hold cells; core_clk SS 334.1 ps insertion 74.3 ps skew; signoff --only power slack electrical passed (setup 62.1 ps hold 5.0 ps; standard cells 87.27 mW); not released
 27-ebuf-lone-resets,8f6044f,unit,,,,,,,make unit on the frozen RTL with the elastic buffer bench's lone-reset kinds: +kinds=01000 and +kinds=10000 fail in Verilator and the simulator; the eleven released runs pass
 28-ebuf-handshake,15a0e32,unit,,,,,,,release 1.2 RTL (patched copy): make unit 13 of 13 in both simulators; signoff --only design bench mutants coverage on iwf-eco.toml PASS (coverage 98.9/97.2%; mutants 27 of 30 and 19 of 20); second bench reset runs pass
+29-eco,b652f4e,eco,0.0409,0,0.0096,,0,150543,release 1.2 ECO on release 1.1 final layout: 752 cells added (455 spares) 177 removed 0 moved 995 nets rerouted; frozen equiv structure crossings placement routing slack electrical pass; final netlist EQUIVALENT; own checks pass; whole sign-off not run

@@ -7,102 +7,113 @@ through one four-path 1,024-point FFT, compresses the 792 used subcarriers to O-
 point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream. It is built flat
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
-**Status.** Release 1.1 is signed off: run `24-release-1.1` (`make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone of commit d6f7710) printed SIGNOFF PASS with `--release`, on the same layout as
-run `23-gated-tree-record` (the rebuilt views equal the committed ones byte for byte, and every
-figure of the record equals run 23's). Release 1.1 clocks the load-enabled registers of release
-1.0's frozen RTL through 974 clock gates that synthesis infers, each with a small clock tree of its
-own, on release 1.0's outline and pin regions; its standard cells draw 88.4 mW on the bench
-workload against the goal of 90 mW (107.8 mW in release 1.0). `make final` and `make signoff`
-build it. Release 1.0 (run `16-release`, commit 78326bd, RTL frozen at df681dd) still builds from
-main with `make final RELEASE=1.0`: its rebuilt views equal release 1.0's byte for byte (run
-`25-release-1.0-views`). Release 1.1's pins are not at release 1.0's positions (Closed and open).
+**Status.** Release 1.2 is built but not yet signed off. It fixes a fault of the elastic buffers'
+flush handshake in releases 1.0 and 1.1 (a lane reset alone, or two resets of one side close
+together, could let the core read a stale entry; run `27-ebuf-lone-resets`). The fix is a patch to
+the frozen RTL (`eco/lane_ebuf.patch`), carried into release 1.1's routed layout by an ECO that
+keeps release 1.1's pins, pin order, outline, placement and clock tree and seeds 455 spare cells for
+later fixes in metal alone. `make final` and `make signoff` build release 1.2: release 1.1's layout
+first, then the ECO in `build/eco`. On that layout the sign-off's slack, electrical, frozen,
+equivalence, structure, crossings and placement checks pass (run `29-eco`), but neither the whole
+sign-off with `--record` nor the release run has been made, so release 1.2 is not declared.
+Release 1.1 (run `24-release-1.1`, commit d6f7710) is the signed-off release, and `make final
+RELEASE=1.1` still builds it (its rebuilt final DEF and views equal the release's byte for byte,
+run `29-eco`); `make final RELEASE=1.0` builds release 1.0.
 
 ![routed layout](doc/images/routed.png)
 
-Routed layout of release 1.1, 474.12 x 317.52 um (run `23-gated-tree-record`): sixteen ring SRAMs in two
+Routed layout of release 1.2, 474.12 x 317.52 um (run `29-eco`; release 1.1's but for the ECO's cells): sixteen ring SRAMs in two
 rows with their pins facing the channels, the pass-through corridor over the western groups, the
 reorder SRAMs at the south-east and the FFT in the middle band and east column. The placed picture
 is [doc/images/placed.png](doc/images/placed.png).
 
 ## Targets and results
 
-Each figure names its run, recorded in [runs/](runs/). Release 1.1's come from run
-`24-release-1.1`, the release run on the layout that main builds (built first at bb65a04 in run
-`23-gated-tree-record`, whose figures it repeated to the last digit): the project checks on it and
-the whole sign-off with `--release`. The power split by class is run 23's, from the sign-off's
-table of instance power, which run 24's repeats. Release 1.0's come from run `16-release`. Figures
-that rest on the SRAMs' typical-only timing views carry the 10% derate and are estimates.
+Each figure names its run, recorded in [runs/](runs/). Release 1.2's come from run `29-eco`: the
+ECO's layout built by `make final` at commit b652f4e, the project checks on it, and the sign-off
+command's checks that were run on it with `--only` (named in each row). Its whole sign-off has not
+been run, so rows that only that run judges say so. Release 1.1's come from run `24-release-1.1`,
+the release run at d6f7710 (its power split by class is run 23's, which run 24's repeats), and
+release 1.0's from run `16-release`. Figures that rest on the SRAMs' typical-only timing views
+carry the 10% derate and are estimates.
 
-| target (the specification's) | limit | release 1.1 (run `24-release-1.1`) | release 1.0 (run `16-release`) |
-|---|---|---|---|
-| standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **88.4 mW** (registers 43.7, logic 24.4, clock trees 18.5, gates 1.2, hold cells 0.6) | 107.8 mW (registers 56.0, clock trees 26.6, logic 25.1) |
-| SRAM power, TT (Liberty's plus the specification's IR-analysis figures) | (none) | 171.4 mW: 77.4 from Liberty and 94 mW that the sign-off adds to the instances from the specification's IR-analysis figures | 171.4 mW, the same split |
-| core clock at SS, 0.63 V, 100 C | 941 ps | setup +76.3 ps at SS; hold +24.8 / +16.3 / +9.6 ps at SS / TT / FF | setup +46.4 ps; hold +23.7 / +14.7 / +7.2 ps |
-| scan shift at 250 MHz | 4 ns | setup +163.1 ps at SS, which binds (output to `m_axis_tvalid`; +720.4 ps between registers); hold +9.6 ps at FF; removal +227.5 / +160.4 / +110.4 ps at SS / TT / FF | setup +79.9 ps at SS, which binds (output to `scan_out`; +737.8 ps between registers); hold +7.2 ps; removal met |
-| clock-gate enables, setup at SS and hold at FF | no negative slack | +170.6 ps and +25.6 ps (`gate-enable-report`) | (no inferred gates) |
-| synthesized cells, buffers and ties aside | at most 340,000 | 155,089 (155,269 cells, 46,233 registers, 974 inferred gates) | 169,640 (169,927 cells) |
-| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (4,096 cycles; RTL unchanged) | 4.0 |
-| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | 4,637 cycles |
-| four-lane alignment, skew, ppm, frame wrap | bit match, no slip | passes (bench 20 of 20) | passes |
-| coverage, all runs | 90% of lines and branches | 98.5% lines, 96.8% branches by the first bench alone | 98.5% lines, 96.8% branches |
-| mutants caught by the own bench | 85% of 30, 70% of 20 in control | 90% of all and 80% in control by the first bench alone | 27 of 30, 16 of 20 |
-| gate-level runs, synthesized and final netlists | every run from three random starts and all ones | 24 of 24 | 24 of 24 |
-| die area | at most 150,543 um2 | 150,543 um2 (474.12 x 317.52 um, release 1.0's outline) | 150,543 um2 |
-| SLVT share of cells | at most 28% | 12.35% (the tree's and the gates' cells are SLVT) | 6.78% |
-| core_clk insertion, SS / FF | at most 350 ps | 337.0 / 220.7 ps | 321.2 / 221.9 ps |
-| skew in core_clk, SS / FF | at most 80 ps | 70.8 / 36.8 ps | 33.9 / 27.6 ps |
-| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 73.7 / 36.8 ps | 45.9 / 27.6 ps |
-| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 197.0 / 133.8 ps | 187.7 / 135.5 ps |
-| port registers from their clock's mean, SS / FF | at most 40 ps | 15.8 / 12.3 ps | 14.4 / 9.7 ps |
-| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 44.0 / 18.9 ps | 42.7 / 17.5 ps |
-| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 145.4 / 68.5 ps | 147.2 / 68.7 ps |
-| static IR drop per rail | at most 3% | 1.31% VDD, 1.21% VSS (TT, fed at the M7 pin shapes) | 1.31% VDD, 1.33% VSS |
-| DRC, LVS | no rule beyond a stock block's; pins on their nets | passed | passed |
-| signal routing | M2 to M7, no open or short | passed (routing check, 5 of 5) | passed |
-| hold cells in the final layout | (none) | 8,936 | 6,742 |
+| target (the specification's) | limit | release 1.2 (run `29-eco`, not signed off) | release 1.1 (run `24-release-1.1`) | release 1.0 (run `16-release`) |
+|---|---|---|---|---|
+| elastic buffer resets of one side alone, and two close together (`ebuf_tb +kinds=01000`, `+kinds=10000`) | no stale or repeated entry | pass in both simulators (run `28-ebuf-handshake`) | fail (run `27-ebuf-lone-resets`) | fail (same RTL) |
+| frozen set against release 1.1's final layout | pins, pin order, outline, placement, ports and clock tree unchanged but for the listed cells | passes 7 of 7; 752 cells added (297 of the patch, 455 spares), 177 removed, 0 resized, 0 moved, 995 nets rerouted | (none) | (none) |
+| standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **88.5 mW** from the power check's instance table (power check PASS, 8 of 8; release 1.1's layout drew 88.4), of which the 455 spares 0.04 mW; the goal check itself not yet run | **88.4 mW** (registers 43.7, logic 24.4, clock trees 18.5, gates 1.2, hold cells 0.6) | 107.8 mW (registers 56.0, clock trees 26.6, logic 25.1) |
+| core clock at SS, 0.63 V, 100 C | 941 ps | setup +40.9 ps, hold +9.6 ps in the sign-off's slack check (45 of 45, both modes); the flow's +34.3 ps, the worst path a lane's new `read_data` enable | setup +76.3 ps at SS; hold +24.8 / +16.3 / +9.6 ps at SS / TT / FF | setup +46.4 ps; hold +23.7 / +14.7 / +7.2 ps |
+| scan shift at 250 MHz | 4 ns | setup +153.6 ps at SS, hold +9.6 ps at FF, removal +110.6 ps at FF (slack check) | setup +163.1 ps at SS, which binds (output to `m_axis_tvalid`; +720.4 ps between registers); hold +9.6 ps at FF; removal +227.5 / +160.4 / +110.4 ps at SS / TT / FF | setup +79.9 ps at SS, which binds (output to `scan_out`; +737.8 ps between registers); hold +7.2 ps; removal met |
+| slew, capacitance, fanout | within the kit's and the specification's limits | electrical check passes (13 of 13) | passed | passed |
+| clock-gate enables, setup at SS and hold at FF | no negative slack | +170.6 ps at SS, +25.5 ps at FF (`gate-enable-report`) | +170.6 ps and +25.6 ps | (no inferred gates) |
+| final netlist against the RTL | EQUIVALENT | EQUIVALENT to the patched RTL (`make equivalence-eco`); the sign-off's equiv check passes against the new synthesis | EQUIVALENT | EQUIVALENT |
+| synthesized cells, buffers and ties aside | at most 340,000 | 155,644 cells by synthesis of the patched RTL, 46,265 registers (the sign-off's size check not run) | 155,089 (155,269 cells, 46,233 registers, 974 inferred gates) | 169,640 (169,927 cells) |
+| FFT input per symbol, 16 carriers | at least 4.0 samples a cycle | 4.0 (bench on the patched RTL) | 4.0 (4,096 cycles) | 4.0 |
+| aligned end to last packet beat, 16 carriers | at most 5,200 cycles | 4,637 cycles | 4,637 cycles | 4,637 cycles |
+| four-lane alignment, skew, ppm, frame wrap | bit match, no slip | passes (bench 20 of 20, frame_wrap in both simulators) | passes | passes |
+| coverage, all runs | 90% of lines and branches | 98.9% lines, 97.2% branches (98.5% and 96.8% by the first bench alone) | 98.5% lines, 96.8% branches by the first bench alone | 98.5% lines, 96.8% branches |
+| mutants caught by the own bench | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (90% of each by the first bench alone), drawn on the patched RTL | 90% of all and 80% in control by the first bench alone | 27 of 30, 16 of 20 |
+| gate-level runs, synthesized and final netlists | every run from three random starts and all ones | not run yet (whole sign-off) | 24 of 24 | 24 of 24 |
+| die area | at most 150,543 um2 | 150,543 um2 (outline check of the frozen set) | 150,543 um2 (474.12 x 317.52 um, release 1.0's outline) | 150,543 um2 |
+| SLVT share of cells | at most 28% | 12.31% (the spares are RVT) | 12.35% | 6.78% |
+| core_clk insertion, SS / FF | at most 350 ps | 337.0 / 220.9 ps | 337.0 / 220.7 ps | 321.2 / 221.9 ps |
+| skew in core_clk, SS / FF | at most 80 ps | 70.8 / 36.6 ps | 70.8 / 36.8 ps | 33.9 / 27.6 ps |
+| core_clk and cfg_clk in one window, SS / FF | at most 80 ps | 73.7 / 36.6 ps | 73.7 / 36.8 ps | 45.9 / 27.6 ps |
+| rx_clk insertion, worst lane, SS / FF | at most 350 ps | 207.9 / 144.8 ps | 197.0 / 133.8 ps | 187.7 / 135.5 ps |
+| port registers from their clock's mean, SS / FF | at most 40 ps | 15.9 / 13.5 ps | 15.8 / 12.3 ps | 14.4 / 9.7 ps |
+| Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 42.9 / 18.5 ps | 44.0 / 18.9 ps | 42.7 / 17.5 ps |
+| Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 164.2 / 76.3 ps | 145.4 / 68.5 ps | 147.2 / 68.7 ps |
+| static IR drop per rail | at most 3% | not yet judged: the IR-drop check of run `29-eco` had not ended when these figures were taken | 1.31% VDD, 1.21% VSS (TT, fed at the M7 pin shapes) | 1.31% VDD, 1.33% VSS |
+| DRC, LVS | no rule beyond a stock block's; pins on their nets | not run yet (whole sign-off) | passed | passed |
+| signal routing | M2 to M7, no open or short | passes (the sign-off's routing check) | passed (routing check, 5 of 5) | passed |
+| hold cells in the final layout | (none) | release 1.1's 8,936; the ECO adds none | 8,936 | 6,742 |
+| pins and pin order against release 1.1 | equal | equal: the rebuilt abstract and pin order are byte for byte release 1.1's | (release 1.0's regions, positions moved) | (none) |
 
 ## Closed and open
 
-Closed for release 1.1 (run `24-release-1.1`, the release run at d6f7710): synthesis infers 974
-clock gates for 14,694 register bits (specification, Clocking, Register clock gating), on release
-1.0's outline; the tree builder gives each gate's branch its own root and sizes every tree cell by
-its load; the standard cells draw 88.4 mW against the goal of 90 mW; the final netlist is
-EQUIVALENT to the RTL with the hints of synthesis; the clock trees meet insertion, skew and window
-at SS and FF with the gates in them, and the Gray buses pass; the gates' enables meet setup and hold
-(`gate-enable-report`); the gates open in shift through `scan_en`, and scan shift through all
-sixteen chains and the four-state reset run pass on the final netlist; the whole sign-off with
-`--release` ended SIGNOFF PASS, its record check passing 21 of 21 against run
-`23-gated-tree-record`'s record with every figure equal; the views-compare table in the integration notes is made on
-release 1.1's timing models. `make final RELEASE=1.0` builds release 1.0's layout from main, and
-its rebuilt abstract, timing models and pin order equal release 1.0's byte for byte (run
-`25-release-1.0-views`).
+Closed for release 1.2 (run `29-eco`, layout built at b652f4e): the two lone-reset runs of the
+elastic buffer bench fail on the frozen RTL (run `27-ebuf-lone-resets`) and pass on the patched RTL
+in both simulators, with `make unit` at 13 of 13 (run `28-ebuf-handshake`); the units document
+(Elastic buffer flush) says why the handshake holds for any order, length and spacing of the
+resets; two directed runs of the second bench (`lane_core_reset`, `lane_reset_alone`) pass on
+both RTLs; the mutants and coverage, drawn again on the patched RTL, meet their bars; the ECO keeps
+every cell of release 1.1 where it was and passes the frozen check with pins, pin order, outline,
+placement, ports and clock tree kept; its final netlist is EQUIVALENT to the patched RTL; setup and
+hold are met in both modes in the sign-off's slack check; the clock trees, Gray buses, clock-gate
+enables, SLVT share and outline pass at SS and FF; the rebuilt abstract and pin order equal release
+1.1's byte for byte, and the views are committed from the ECO's layout. Release 1.1 rebuilt from main
+(`make final RELEASE=1.1`, `make handoff RELEASE=1.1`) gives its release run's final DEF and the
+abstract, timing models and pin order committed at d6f7710, byte for byte (run `29-eco`).
 
 Open:
 
-- Pins moved within their regions against release 1.0's pin order (935 of 1,107, by up to 150 um;
-  integration notes, Release 1.1); the chip takes release 1.1's pin order with it. A trial (run
-  `26-pin-hold-trial`) held every pin at release 1.0's position by placing it with FIRM status
-  before the pin placer; it routed clean and met setup and hold in the flow (+59.1 ps and +7.7 ps
-  at SS against +71.3 and +9.6 ps), with 1,549 fewer hold cells and 3.5 ps more `core_clk` skew at
-  SS (74.3 ps); the sign-off's slack, power and electrical checks passed on it (setup +62.1 ps,
-  hold +5.0 ps, standard cells 87.3 mW). A layout with held pins is a new layout that needs its own
-  record and release run, which did not fit here.
+- Release 1.2 is not declared. The whole sign-off with `--record` on its layout and then `make
+  signoff SIGNOFF_FLAGS=--release` from a fresh clone are still to be run (about 2 and 3 hours);
+  until then the gate-level runs, DRC, LVS, antenna and the record and rebuilt checks have not
+  judged it. The checks run on it so far with `--only` are design, bench, coverage, mutants,
+  slack, electrical, equiv, structure, crossings, frozen, placement, routing and power, and all
+  passed (runs `28-ebuf-handshake` and `29-eco`).
+- `make final RELEASE=1.0` was not rebuilt this time; the last check of it is run
+  `25-release-1.0-views`, and nothing that reaches its inputs has changed since.
+- Release 1.1's pins are not at release 1.0's positions (integration notes, Release 1.1); release
+  1.2 keeps release 1.1's.
 
 Weaknesses that no check fails on:
 
-- `core_clk` skew is 70.8 ps at SS against the limit of 80 ps, and insertion 337.0 ps against 350
-  ps (33.9 and 321.2 ps in release 1.0): the gated branches' own trees add a level, and the margin
-  is small.
-- 8,936 hold cells against release 1.0's 6,742.
-- The mutants are drawn from the unchanged RTL, so the survivors that no test at the ports can see
-  are release 1.0's (verification plan). The sign-off's RTL comparison rests 1,923 of its 144,283
-  compare points on 20,000 random cycles instead of a proof (those it names are in the FFT).
+- Five guards of the new handshake survive as hand mutants in the unit bench, because the rest of
+  the handshake implies them while two synchronizers of one clock differ by one cycle at most; they
+  are kept as margin (verification plan, Elastic buffer flush handshake). The handshake relies on
+  the write clock being slower than the read clock, as the specification's clocks are.
+- The top-level run `lane_core_reset` does not reproduce the stale read on the frozen RTL, since
+  the top's synchronizers never resolve a bit late in RTL simulation; the fault is shown by the
+  unit bench alone.
+- Setup margin at SS falls from +76.3 ps to +40.9 ps, on a lane's new `read_data` enable, and
+  `core_clk` skew stays at 70.8 ps at SS against 80 ps.
+- 8,936 hold cells, as in release 1.1. The sign-off's RTL comparison rests part of its compare
+  points on random cycles instead of a proof (those it names are in the FFT).
 - The frame_wrap run stands outside the sign-off's bench (`make frame-wrap`, CI runs it), and the
   elastic buffer's flush-handshake guards are reached only by its unit bench (verification plan).
 - The timing models' clock-to-output carries no on-chip variation (integration notes).
-- The tree trials T1 and T2 (run `22-tree-trials`) were measured for power, slack and electrical
-  checks only.
 
 ## Building
 
@@ -114,19 +125,24 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage`, the unit benches, the frame_wrap run, synthesis, floorplan and placement with their checks, the floorplan check, equivalence of the placed netlist with the RTL and `signoff run --early` on the placed layout |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO stage, the project's own checks, the hand-off views and then the whole `signoff run` (2 hours 59 minutes in all, 2 hours 8 of them in the sign-off command on 12 cores, in run `16-release` on a machine with nothing else running; 4 hours 11 minutes with other runs beside it in run `24-release-1.1`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
-| `make final RELEASE=1.0` | release 1.0's layout, without inferred clock gates, into `build/flow-1.0` (any target of the flow takes `RELEASE`; the default is 1.1, into `build/flow`) |
+| `make ci` | the test command of every landing: model tests and generated cases, `signoff run --only lock,design,bench,mutants,coverage` on the release's configuration, the unit benches, the frame_wrap run, synthesis, floorplan and placement of release 1.1's layout with their checks, the floorplan check, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, and the synthesis of the patched RTL |
+| `make signoff` | every stage from a clean checkout to GDS, release 1.2's ECO, the project's own checks, the hand-off views and then the whole `signoff run` with `signoff/iwf-eco.toml` (release 1.1's took 2 hours 59 minutes in all, 2 hours 8 of them in the sign-off command on 12 cores, in run `16-release`); `SIGNOFF_FLAGS=--record` writes the record, and `SIGNOFF_FLAGS=--release` makes a release run, each a run of its own |
+| `make final` | release 1.2: release 1.1's layout into `build/flow`, then the ECO into `build/eco` (about 15 and 12 minutes on 8 threads) |
+| `make final RELEASE=1.1`, `RELEASE=1.0` | release 1.1's layout into `build/flow`, or release 1.0's, without inferred clock gates, into `build/flow-1.0` (any target of the flow takes `RELEASE`; `signoff/iwf.toml` is their sign-off configuration) |
+| `make eco-rtl` | the patched RTL of release 1.2, `rtl/` with `eco/*.patch` applied, into `build/eco/rtl` |
+| `make equivalence-eco` | the ECO's final netlist against the patched RTL |
 | `make own-checks` | the project's checks on a layout: clock trees, Gray buses, clock-gate enables (`gate-enable-report`), SLVT share, outline, scan shift and the four-state reset run (checks of the project) |
-| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into `build/flow/handoff` |
+| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into the layout's `handoff` folder |
 | `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
-| `make unit` | the unit benches in both simulators (eleven of eleven pass) |
+| `make unit` | the unit benches in both simulators, on the release's RTL (13 of 13 pass for release 1.2) |
 | `make frame-wrap` | the long bench run with the first frame pulse at frame 1023, in both simulators (about 6 minutes) |
 | `make cases` | regenerates the expected packets from the reference model |
 
-Build results go to `build/`, which is best a link to a folder outside the checkout. Release 1.0's
-hand-off views are those committed at 78326bd; `views/` holds release 1.1's.
+Build results go to `build/`, which is best a link to a folder outside the checkout. `rtl/` holds
+the frozen RTL, from which releases 1.0 and 1.1 are built; release 1.2's change to it stands in
+`eco/`. Release 1.0's hand-off views are those committed at 78326bd, release 1.1's those at
+d6f7710, and `views/` holds release 1.2's.
 
 ## Documents
 
