@@ -518,6 +518,12 @@ within release 1.0's pin regions but not at release 1.0's positions (integration
 and ``make final RELEASE=1.0`` still builds release 1.0's layout, whose rebuilt views equal them
 byte for byte (run ``25-release-1.0-views``).
 
+Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake fixed by an ECO (RTL
+freeze, above), which ``make final`` builds by default into ``build/eco``, and
+``signoff/iwf-eco.toml`` is its sign-off configuration, with a frozen set against release 1.1's
+final layout. It is not declared until its whole sign-off with ``--record`` and a release run
+from a fresh clone end SIGNOFF PASS. Release 1.1 is then built with ``make final RELEASE=1.1``.
+
 Test stimulus
 -------------
 
