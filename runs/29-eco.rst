@@ -56,7 +56,10 @@ SLVT share                       12.35%                  12.31%
 Sign-off checks run on this layout with ``signoff/iwf-eco.toml``, each with ``--only`` and a
 folder of its own: slack and electrical (PASS, 45 of 45 and 13 of 13, on the layout one build
 before the last, which renamed four registers and moved no cell or wire); equiv, structure,
-crossings, frozen, placement and routing (PASS, 44.6 minutes); power (PASS, 8 of 8). The power
+crossings, frozen, placement and routing (PASS, 44.6 minutes); power and ir (PASS, 8 of 8 and 2
+of 2; drop 1.31% on VDD and 1.21% on VSS, at a stage 5 shuffle register file) with the goals,
+whose standard-cell power goal passes at 88.54 mW against 90. The goals that need the bench's or
+the layout's figures had none in that run and reported so. The power
 check's instance table gives 165.9 mW from Liberty, 77.4 mW of it in the SRAMs, so 88.5 mW in the
 standard cells (release 1.1: 88.4 mW), of which the spares draw 0.04 mW. In shift mode setup is
 +153.6 ps at SS, hold +9.6 ps and removal +110.6 ps at FF. The frozen check keeps pins, pin order,
@@ -77,6 +80,6 @@ release 1.1's byte for byte, and ``make equivalence-eco`` is EQUIVALENT.
 Release 1.1 from main: ``make final RELEASE=1.1`` and ``make handoff RELEASE=1.1`` give an abstract,
 three timing models and a pin order equal byte for byte to those committed at d6f7710.
 
-Not run on this layout: the whole sign-off (gate-level runs, DRC, LVS, antenna, grid, IR drop,
-goals, corners, parasitics, rebuilt, record), and with it any record of release 1.2's figures.
+Not run on this layout: the whole sign-off (gate-level runs, DRC, LVS, antenna, grid,
+corners, parasitics, rebuilt, record), and with it any record of release 1.2's figures.
 Release 1.0 was not rebuilt.

@@ -41,7 +41,7 @@ carry the 10% derate and are estimates.
 |---|---|---|---|---|
 | elastic buffer resets of one side alone, and two close together (`ebuf_tb +kinds=01000`, `+kinds=10000`) | no stale or repeated entry | pass in both simulators (run `28-ebuf-handshake`) | fail (run `27-ebuf-lone-resets`) | fail (same RTL) |
 | frozen set against release 1.1's final layout | pins, pin order, outline, placement, ports and clock tree unchanged but for the listed cells | passes 7 of 7; 752 cells added (297 of the patch, 455 spares), 177 removed, 0 resized, 0 moved, 995 nets rerouted | (none) | (none) |
-| standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **88.5 mW** from the power check's instance table (power check PASS, 8 of 8; release 1.1's layout drew 88.4), of which the 455 spares 0.04 mW; the goal check itself not yet run | **88.4 mW** (registers 43.7, logic 24.4, clock trees 18.5, gates 1.2, hold cells 0.6) | 107.8 mW (registers 56.0, clock trees 26.6, logic 25.1) |
+| standard-cell power, TT, bench workload (power less SRAM power) | at most 90 mW (goal of release 1.1) | **88.5 mW** (the goal's figure 88.54 mW passes in an `--only power,ir,goals` run, whose other goals had no bench figures to judge; release 1.1's layout drew 88.4), of which the 455 spares 0.04 mW | **88.4 mW** (registers 43.7, logic 24.4, clock trees 18.5, gates 1.2, hold cells 0.6) | 107.8 mW (registers 56.0, clock trees 26.6, logic 25.1) |
 | core clock at SS, 0.63 V, 100 C | 941 ps | setup +40.9 ps, hold +9.6 ps in the sign-off's slack check (45 of 45, both modes); the flow's +34.3 ps, the worst path a lane's new `read_data` enable | setup +76.3 ps at SS; hold +24.8 / +16.3 / +9.6 ps at SS / TT / FF | setup +46.4 ps; hold +23.7 / +14.7 / +7.2 ps |
 | scan shift at 250 MHz | 4 ns | setup +153.6 ps at SS, hold +9.6 ps at FF, removal +110.6 ps at FF (slack check) | setup +163.1 ps at SS, which binds (output to `m_axis_tvalid`; +720.4 ps between registers); hold +9.6 ps at FF; removal +227.5 / +160.4 / +110.4 ps at SS / TT / FF | setup +79.9 ps at SS, which binds (output to `scan_out`; +737.8 ps between registers); hold +7.2 ps; removal met |
 | slew, capacitance, fanout | within the kit's and the specification's limits | electrical check passes (13 of 13) | passed | passed |
@@ -63,7 +63,7 @@ carry the 10% derate and are estimates.
 | port registers from their clock's mean, SS / FF | at most 40 ps | 15.9 / 13.5 ps | 15.8 / 12.3 ps | 14.4 / 9.7 ps |
 | Gray bus bit-to-bit spread, worst, SS / FF | at most 250 ps | 42.9 / 18.5 ps | 44.0 / 18.9 ps | 42.7 / 17.5 ps |
 | Gray bus source to first synchronizer, worst, SS / FF | at most 700 ps | 164.2 / 76.3 ps | 145.4 / 68.5 ps | 147.2 / 68.7 ps |
-| static IR drop per rail | at most 3% | not yet judged: the IR-drop check of run `29-eco` had not ended when these figures were taken | 1.31% VDD, 1.21% VSS (TT, fed at the M7 pin shapes) | 1.31% VDD, 1.33% VSS |
+| static IR drop per rail | at most 3% | 1.31% VDD, 1.21% VSS (ir check PASS) | 1.31% VDD, 1.21% VSS (TT, fed at the M7 pin shapes) | 1.31% VDD, 1.33% VSS |
 | DRC, LVS | no rule beyond a stock block's; pins on their nets | not run yet (whole sign-off) | passed | passed |
 | signal routing | M2 to M7, no open or short | passes (the sign-off's routing check) | passed (routing check, 5 of 5) | passed |
 | hold cells in the final layout | (none) | release 1.1's 8,936; the ECO adds none | 8,936 | 6,742 |
@@ -89,10 +89,10 @@ Open:
 
 - Release 1.2 is not declared. The whole sign-off with `--record` on its layout and then `make
   signoff SIGNOFF_FLAGS=--release` from a fresh clone are still to be run (about 2 and 3 hours);
-  until then the gate-level runs, DRC, LVS, antenna and the record and rebuilt checks have not
-  judged it. The checks run on it so far with `--only` are design, bench, coverage, mutants,
-  slack, electrical, equiv, structure, crossings, frozen, placement, routing and power, and all
-  passed (runs `28-ebuf-handshake` and `29-eco`).
+  until then the gate-level runs, DRC, LVS, antenna, grid, corners and the record and rebuilt
+  checks have not judged it. The checks run on it so far with `--only` are design, bench, coverage, mutants,
+  slack, electrical, equiv, structure, crossings, frozen, placement, routing, power and ir, and
+  all passed, with the standard-cell power goal (runs `28-ebuf-handshake` and `29-eco`).
 - `make final RELEASE=1.0` was not rebuilt this time; the last check of it is run
   `25-release-1.0-views`, and nothing that reaches its inputs has changed since.
 - Release 1.1's pins are not at release 1.0's positions (integration notes, Release 1.1); release
