@@ -284,9 +284,10 @@ reset           what it does alone
                 counter, and every lane locks again after the release. ``m_axis_tvalid`` falls at
                 once, so a packet in flight is cut. The timing unit's frame and position are kept,
                 and carriers rejoin within a symbol of release. ``dl_out`` is not disturbed.
-``cfg_rst_n``   Returns every register to its default, which disables every lane and carrier, and
-                clears the timing unit until its next pulse. The symbol already complete is sent and
-                the output stops at its end, so no packet is cut.
+``cfg_rst_n``   Returns every register but the counters to its default, which disables every lane
+                and carrier, and clears the timing unit until the next pulse that it takes. The
+                symbol already complete is sent and the output stops at its end, so no packet is
+                cut.
 =============== ======================================================================================
 
 The MAC's receiver must share ``core_rst_n``. AXI4-Stream needs ``tvalid`` low in reset, so a packet
@@ -294,8 +295,8 @@ cut by a core reset ends without ``tlast``, and a MAC that stayed out of reset w
 next packet. To stop the output cleanly without a reset, clear ``CARRIER_ENABLE``, and the block
 finishes the packet in flight.
 
-After a register reset no lane can choose its frame until the first ``tu_frame_pulse``, so nothing
-is sent before that pulse.
+After a register reset no lane can choose its frame until the timing unit has taken a
+``tu_frame_pulse`` (Timing unit, below), so nothing is sent before that pulse.
 
 Lane PHY timing
 ---------------
@@ -323,15 +324,18 @@ number of the starting frame on ``tu_frame_number``. A missing pulse is bridged,
 steps to the next frame by itself after 1,228,800 samples. The pulse only sets which frame number each
 lane takes when it locks, with half a frame of tolerance either way. The air time of every sample
 comes from the lane's own frame position and ``LANE_OFFSET``, so the pulse's phase against the air
-interface is not critical and a small frequency error of ``core_clk`` does no harm.
+interface is not critical and a small frequency error of ``core_clk`` does no harm. The pulse has no
+ready, so one that comes just after a register reset is ignored (interface specification, Requests
+that meet), and the timing unit waits for the next.
 
 Output rate and backpressure
 ----------------------------
 
-Each packet is 1,880 bytes in 118 beats, one per carrier and symbol. Without backpressure the 16
-packets of a symbol leave 256 cycles apart, which is 62.4 Gbit/s for about 3.9 us, and the average
-over a symbol of 8.92 us is 27 Gbit/s. A MAC that drains more slowly than the burst can hold
-``m_axis_tready`` low at any beat, and ``tdata``, ``tkeep`` and ``tlast`` then hold.
+Each packet is 1,880 bytes in 118 beats, one per carrier and symbol, with gaps between its beats
+(interface specification, Backpressure). Without backpressure the 16 packets of a symbol leave 256
+cycles apart, which is 62.4 Gbit/s for about 3.9 us, and the average over a symbol of 8.92 us is
+27 Gbit/s. A MAC that drains more slowly than the burst can hold ``m_axis_tready`` low at any beat,
+and ``tdata``, ``tkeep`` and ``tlast`` then hold.
 
 A low ``tready`` stalls the FFT once both reorder banks are full, and the ring buffers take the stall.
 The ring's slack leaves about 1,780 cycles of stall in each symbol (specification, Timeline and

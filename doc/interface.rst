@@ -56,9 +56,10 @@ port                        dir   width   clock      use
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte addresses. Unused bits read 0 and ignore writes. A read or
-write of an unlisted address completes with ``OKAY`` and reads 0. Byte strobes apply to writable
-fields. Defaults are the values after ``cfg_rst_n``.
+Registers are 32 bits wide at 4-byte addresses, and address bits 1:0 are ignored. Unused bits read 0
+and ignore writes. A read or write of an unlisted address completes with ``OKAY`` and reads 0. Byte
+strobes apply to writable fields. Defaults are the values after ``cfg_rst_n``, except for the
+counters (below).
 
 ======= ================== ====== ========== ======================================================
 offset  name               access default    fields
@@ -88,16 +89,17 @@ offset  name               access default    fields
 0x100   ``DROP_COUNT``     RO     0          carrier-symbols dropped (ring slack or stale epoch)
 0x104   ``SLIP_COUNT``     RO     0          elastic buffer writes dropped, all lanes
 0x108   ``LAG_COUNT``      RO     0          carriers untracked for lag
-0x10c   ``LOCK_COUNT``     RO     0          lock losses, all lanes
+0x10c   ``LOCK_COUNT``     RO     0          lock losses, all lanes. A locked lane that is disabled
+                                             in ``LANE_ENABLE``, also by ``cfg_rst_n``, counts as one
 0x110   ``PACKET_COUNT``   RO     0          packets sent
 ======= ================== ====== ========== ======================================================
 
-Counters are 16 bits, wrap, and are cleared by ``core_rst_n``. An ``IRQ_STATUS`` bit is set when its
-counter changes, and stays set until written with 1. A change to zero from a value below 0xfff0 can
-only be the clearing by a core reset and sets nothing (at most eight events reach a counter between
-two register clock edges, so a wrap always comes from 0xfff8 or above). The last beat of a packet
-carries zero in its unused bytes 8 to 15. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set.
+Counters are 16 bits and wrap. They are cleared by ``core_rst_n`` alone, and ``cfg_rst_n`` leaves
+them. An ``IRQ_STATUS`` bit is set when its counter changes, and stays set until written with 1. A
+change to zero from a value below 0xfff0 can only be the clearing by a core reset and sets nothing
+(at most eight events reach a counter between two register clock edges, so a wrap always comes from
+0xfff8 or above). The last beat of a packet carries zero in its unused bytes 8 to 15. ``irq`` is high
+while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
 ``AXC_START`` is read by the lane's receive domain. It must be written only while the lane is disabled
 in ``LANE_ENABLE``, and is taken when the lane is enabled. ``LANE_OFFSET`` can be written at any time,
@@ -123,7 +125,12 @@ cycle                                            free cycle (within two cycles)
 ``m_axis_tready`` low for long                   carrier-symbols are dropped whole at their
                                                  turn once the ring's slack is spent, and counted
 lane loses lock                                  its carriers are untracked at once, the symbols
-                                                 already issued finish, later ones go without them
+                                                 already issued finish, later ones go without
+                                                 them. A symbol is issued at its aligned end, or
+                                                 soon after the symbol before it if that is
+                                                 later, and it then goes out for every carrier
+                                                 that it tracked at that moment, unless a
+                                                 carrier-symbol is dropped at its turn
 lane ``L`` reset alone                           as lock loss, and its buffer is emptied; with
                                                  ``rx_clkL`` stopped the lane shows no lock
                                                  after the release until it locks again
@@ -134,9 +141,19 @@ core reset                                       ``m_axis_tvalid`` falls at once
                                                  flight is cut, all carriers rejoin after release
 register reset                                   every carrier is disabled; the symbol already
                                                  complete is sent whole for the carriers it
-                                                 tracked, then nothing, and no packet is cut
+                                                 tracked, then nothing, and no packet is cut.
+                                                 Its packets that start after the reset carry the
+                                                 default MAC addresses and eAxC IDs.
+                                                 ``LOCK_COUNT`` counts one loss for each lane
+                                                 that was locked, so after a short reset
+                                                 ``IRQ_STATUS`` bit 2 can be set a few cycles
+                                                 after the release
 access in the first cycle after a reset ends     held by its ready, which rises four clock
-                                                 edges after the reset input, then accepted
+                                                 edges after the reset input, then accepted.
+                                                 A ``tu_frame_pulse`` in the first four
+                                                 ``core_clk`` cycles after ``cfg_rst_n`` rises
+                                                 is ignored, and the timing unit stays invalid
+                                                 until the next pulse
 ================================================ ==============================================
 
 Lane timing
@@ -150,10 +167,12 @@ insertion delay added. The constraints check both.
 Backpressure
 ------------
 
-Without backpressure, packets of one symbol leave about 256 cycles apart and take 118 beats each.
-Every cycle that ``m_axis_tready`` is low while a packet waits delays the rest of the symbol, and the
-ring's slack takes the delay. With the lanes within 2.5 us (307 samples) of each other, the MAC may
-hold ``m_axis_tready`` low for up to 1,500 cycles in total within each symbol time (9,477 cycles), in
-runs of any length, and no carrier-symbol is dropped. The slack shrinks by about 8.6 cycles for each
-sample of skew beyond 307. Past the slack, carrier-symbols are dropped whole at their turn and counted
-in ``DROP_COUNT``, and no packet is cut.
+Without backpressure, packets of one symbol leave about 256 cycles apart, and each takes 205 cycles
+from its first beat to its last (118 beats), since the compressor makes seven beats in every twelve
+cycles. ``m_axis_tvalid`` therefore falls between the beats of one packet, and the MAC must accept
+such gaps inside a frame. Every cycle that ``m_axis_tready`` is low while a packet waits delays the
+rest of the symbol, and the ring's slack takes the delay. With the lanes within 2.5 us (307 samples)
+of each other, the MAC may hold ``m_axis_tready`` low for up to 1,500 cycles in total in any 9,477
+consecutive cycles, in runs of any length, and no carrier-symbol is dropped. The slack shrinks by
+about 8.6 cycles for each sample of skew beyond 307. Past the slack, carrier-symbols are dropped
+whole at their turn and counted in ``DROP_COUNT``, and no packet is cut.

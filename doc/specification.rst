@@ -153,10 +153,11 @@ What a reset of one domain alone does:
   counter. The timing unit's frame and position are kept, so the carriers rejoin within a symbol of
   the release instead of waiting up to 10 ms for the next frame pulse. ``m_axis_tvalid`` falls at once, so a packet in flight is cut. The MAC's receiver must share
   ``core_rst_n``. ``dl_out`` keeps its two-cycle delay of ``dl_in`` through the reset.
-* ``cfg_rst_n`` returns every register to its default, and clears the timing unit (its registers
-  take the register reset through their own synchronizer on ``core_clk``). With the defaults every carrier is disabled,
-  so the core sends the symbol that is already complete, for the carriers that it tracked, and
-  then stops at that symbol's end. No packet is cut.
+* ``cfg_rst_n`` returns every register but the counters to its default (interface specification,
+  Registers), and clears the timing unit (its registers take the register reset through their own
+  synchronizer on ``core_clk``). With the defaults every carrier is disabled, so the core sends the
+  symbol that is already complete, for the carriers that it tracked, and then stops at that
+  symbol's end. No packet is cut.
 
 CPRI lane format
 ----------------
@@ -181,8 +182,9 @@ number counts 0 to 255 within the hyperframe.
 
 Lock. A lane that is not locked takes the first control block as word 0 of the basic frame that it
 names, and is then locked. A locked lane expects a control block at every word 0 whose HFN and basic
-frame number follow the previous ones, and header ``2'b01`` everywhere else. Any other word drops the
-lock at once, and the lane locks again on the next control block.
+frame number follow the previous ones, and header ``2'b01`` everywhere else. Only a control block
+whose HFN is below 150 gives lock, and the block type and bits 39:0 are not checked. Any other word
+drops the lock at once, and the lane locks again on the next control block.
 
 AxC containers. Container ``k`` (0 to 3) holds carrier ``4L+k`` and fills the 15 words from
 ``start + 15k``, where ``start`` is the lane's ``AXC_START`` setting (default 6, at most 36). The 15
@@ -229,9 +231,9 @@ samples late reports position 1,040 for that instant and needs ``LANE_OFFSET`` 4
 Frame number. The timing unit gives each frame's start as a one-cycle ``tu_frame_pulse`` with the
 number of the starting frame on ``tu_frame_number``. The core counts the timing unit's position in
 samples since the last pulse, with an exact 6,144/53,125 phase accumulator, and steps to the next
-frame by itself at 1,228,800 if a pulse is missing. Before the first pulse after a register reset the
-timing unit is not valid, and no lane can choose its frame. This also means that no symbol before the
-first pulse is ever sent.
+frame by itself at 1,228,800 if a pulse is missing. Before the first pulse that it takes after a
+register reset (interface specification, Requests that meet) the timing unit is not valid, and no
+lane can choose its frame. This also means that no symbol before the first pulse is ever sent.
 
 At its first entry after lock, once the timing unit is valid, a lane chooses its frame number ``F``
 from the timing unit's frame ``T`` and position ``t``: with ``d = (P - LANE_OFFSET) - t``, ``F = T - 1``
@@ -265,6 +267,8 @@ is untracked at once.
 A carrier whose written index lags the leading active carrier's by more than ``LAG_LIMIT`` samples
 (default 400) is untracked, counted in ``LAG_COUNT``, and rejoins with a new join index when the lag
 falls to the limit again. This keeps a lane whose clock or data has stopped from halting the others.
+Each carrier's lag is judged once every 20 core cycles (``NUM_CARRIERS`` + 4), so a lag or a
+``LAG_LIMIT`` value that lasts less may go unseen.
 
 Symbol scheduler
 ----------------
