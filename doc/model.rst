@@ -16,7 +16,9 @@ module            what it computes
                   forms, and the 30-bit lane sample ``{I, Q}``
 ``cpri``          the lane framing: a framer from air indices and ``LANE_OFFSET`` to lane words with
                   control blocks and AxC containers from ``AXC_START``, a deframer with the lock rule
-                  that yields elastic buffer entries, and the lane's frame number and air index
+                  that yields elastic buffer entries, the lane's frame number and air index, and
+                  the samples by the block's air index of a radio that frames apart from
+                  ``LANE_OFFSET``
 ``grid``          air index arithmetic modulo ``M`` with the signed difference, the frame number
                   choice, and the symbol grid with start, cyclic prefix, FFT window and packet fields
 ``fft``           the fixed-point 1,024-point FFT and the pipeline's input and output order
@@ -41,12 +43,14 @@ Everything runs from the project root with Python 3.11 and NumPy.
 command                                                         result
 =============================================================== ===================================
 ``python3 -m unittest discover -s tests/model -p 'test_*.py'``  the model's tests, about 2 s
-``python3 -m model.gen_cases`` (``make cases``)                 rewrites
-                                                                ``tests/cases/packets/expected.hex``
+``python3 -m model.gen_cases`` (``make cases``)                 rewrites ``expected.hex``,
+                                                                ``frame_end.hex`` and
+                                                                ``moved_lane3.hex`` in
+                                                                ``tests/cases/packets/``
 =============================================================== ===================================
 
-The generator is deterministic. The test of the expected packets regenerates them and fails when
-the committed file differs, so the file must be rewritten and committed with any change to the model.
+The generator is deterministic. The tests of the expected packets regenerate them and fail when a
+committed file differs, so the files must be rewritten and committed with any change to the model.
 
 Expected packets
 ----------------
@@ -59,6 +63,14 @@ packets the carrier sent before, and the last beat is padded with zeros beyond b
 Carriers 0, 4, 8 and 12 use the full 15-bit range, and their transforms saturate at 16 bits in about
 one output value per symbol, so the file also covers the FFT's saturation.
 
+Two more files have the same line layout. ``frame_end.hex`` holds the last symbol of frame 1023,
+packet ``k`` for carrier ``k``. ``moved_lane3.hex`` holds the packets of carriers 12 to 15 for
+symbols 0 to 7 of frame 0 when lane 3's ``LANE_OFFSET`` is 160 above its radio's framing, packet
+``k = 4 symbol + carrier - 12``. The lane's air index then lies 160 samples behind the air, so the
+block's window of a symbol holds the samples 160 later (index ``w`` holds the sample of
+``w + 160``). A radio that frames every sample 160 positions earlier than ``LANE_OFFSET`` gives the
+same packets.
+
 Tests
 -----
 
@@ -68,8 +80,10 @@ exact value in every bin at quarter scale), the block floating point rule (every
 ``[-256, 255]`` and the exponent minimal), the packet length, beats and header fields, a framer to
 deframer round trip across the hyperframe, radio frame and air index wraps with lane offsets and
 ``AXC_START`` up to 36, the lock rule, the symbol grid (1,120 symbols per frame, 61,440 samples per
-half subframe, word-aligned windows), and the signed difference across the wrap from frame 1023 to
-frame 0. Each test was run once against a deliberately broken model or input and seen to fail.
+half subframe, word-aligned windows), the signed difference across the wrap from frame 1023 to
+frame 0, the samples of a lane whose radio frames 160 positions apart from its ``LANE_OFFSET``
+(either way round), and a moved-lane window across the wrap. Each test was run once against a
+deliberately broken model or input and seen to fail.
 
 What the model leaves out
 -------------------------

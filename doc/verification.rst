@@ -289,28 +289,51 @@ been reset in that symbol, and ``LAG_COUNT`` rose to 5.
 Runs of the second testbench
 ----------------------------
 
-================ ===============================================================================
-run              drives and checks
-================ ===============================================================================
-lane_header      data words with header ``2'b11`` and ``2'b00`` on one lane: each drops that
-                 lane's lock only, adds to ``LOCK_COUNT``, raises ``irq``, and the lane locks
-                 again at the next control block
-axi_stall        held write responses and held read data: transfers stay in order, the second
-                 address waits, a write and a read of one register together read the new value
-lag_rejoin       ``rx_clk2`` held low for 544 samples: ``LAG_COUNT`` reaches 4 and carriers 8 to
-                 11 leave the tracked set, then rejoin within two symbols after the lane relocks
-lag_limit_rejoin the lane stays locked and 544 samples late, and rejoins within two symbols once
-                 ``LAG_LIMIT`` is raised to 1,000
-lane_core_reset  lane 1's clock locked at three core periods, core edge 13 ps after the lane edge;
-                 in symbol 1 a lane reset pulse of 2.5 ns, then 17 ns after its end a core reset
-                 pulse of 0.5 ns. Symbol 0 comes whole, symbol 1 not at all, and every packet of
-                 symbols 2 and 3 of all sixteen carriers bit-matches the reference model, with no
-                 drop, slip or lag
-lane_reset_alone the same lane pulse alone, with the other three lanes carrying traffic: their
-                 packets of symbols 0 to 3 all come and bit-match, with unbroken sequence numbers;
-                 the reset lane misses symbol 1 only and matches again in symbols 2 and 3, and
-                 ``LOCK_COUNT`` is 1
-================ ===============================================================================
+================== ===============================================================================
+run                drives and checks
+================== ===============================================================================
+lane_header        data words with header ``2'b11`` and ``2'b00`` on one lane: each drops that
+                   lane's lock only, adds to ``LOCK_COUNT``, raises ``irq``, and the lane locks
+                   again at the next control block
+axi_stall          held write responses and held read data: transfers stay in order, the second
+                   address waits, a write and a read of one register together read the new value
+lag_rejoin         ``rx_clk2`` held low for 544 samples: ``LAG_COUNT`` reaches 4 and carriers 8 to
+                   11 leave the tracked set, then rejoin within two symbols after the lane relocks
+lag_limit_rejoin   the lane stays locked and 544 samples late, and rejoins within two symbols once
+                   ``LAG_LIMIT`` is raised to 1,000
+lane_core_reset    lane 1's clock locked at three core periods, core edge 13 ps after the lane
+                   edge; in symbol 1 a lane reset pulse of 2.5 ns, then 17 ns after its end a core
+                   reset pulse of 0.5 ns. Symbol 0 comes whole, symbol 1 not at all, and every
+                   packet of symbols 2 and 3 of all sixteen carriers bit-matches the reference
+                   model, with no drop, slip or lag
+lane_reset_alone   the same lane pulse alone, with the other three lanes carrying traffic: their
+                   packets of symbols 0 to 3 all come and bit-match, with unbroken sequence
+                   numbers; the reset lane misses symbol 1 only and matches again in symbols 2 and
+                   3, and ``LOCK_COUNT`` is 1
+lane_reset_issued  the pulse names frame 512 and the streams arrive 1,400 samples late, so the
+                   last symbol of frame 511 is the first one sent. ``rx_rst_n1`` falls for 30 core
+                   cycles (13 to 53 with ``+reset_cycles``) 400 cycles after the first beat of
+                   that symbol and of symbol 1, and 900 cycles after that of symbol 3, each 40 to
+                   50 cycles before the turn of carrier 4 or 6. After each symbol all four packets
+                   of lane 1's carriers must have come, bit for bit, with ``DROP_COUNT`` 0 and
+                   ``IRQ_STATUS`` bit 1 clear. Lane 1 misses symbols 0, 2 and 4 of frame 512,
+                   which start before it locks again, and every other carrier-symbol up to symbol
+                   5 comes; ``LOCK_COUNT`` is 3, with no slip or lag
+offset_back_issued about 40 samples (``+move_after``) after every lane has sent the last sample of
+                   symbol 1, ``LANE_OFFSET3`` is written from 0 to 160 with the radio's framing
+                   kept, so lane 3's air index moves 160 samples back while its carriers of symbol
+                   1 wait for their turn. Their four packets of symbol 1 must bit-match the
+                   reference model, with ``DROP_COUNT`` 0 and ``IRQ_STATUS`` bit 1 clear after the
+                   symbol. Lane 3's packets of symbols 3 and 4 must come and match the moved-lane
+                   reference, those of symbol 2 may come and must then match it, and every other
+                   carrier-symbol of symbols 0 to 4 comes and matches; every counter but
+                   ``PACKET_COUNT`` is 0 at the end, and ``LANE_OFFSET3`` reads 160
+relock_back_issued the same move without a write: at the same point lane 3 gets a data word with
+                   header ``2'b00`` and loses lock, and from its next basic frame its radio frames
+                   every sample 160 positions earlier. The lane locks again on that frame's
+                   control block with ``LANE_OFFSET3`` still 0. Checks as in offset_back_issued,
+                   with ``LOCK_COUNT`` 1
+================== ===============================================================================
 
 In the two reset runs the lane sends its samples inverted for the two basic frames before its
 reset. Samples are a function of their air index, so an entry left in the buffer at the flush would
@@ -318,6 +341,26 @@ otherwise look right in a packet. The packet monitor compares each packet byte f
 model's packet for its carrier and symbol (sequence byte aside), and checks order, duplicates,
 sequence numbers, ``tkeep`` and ``tlast``. Plusargs set the lane, clock ratio, edge offset, pulse
 lengths and gap (``+reset_ratio``, ``+edge_skew_ps``, ``+reset_gap_ps`` and others).
+
+The moved-lane reference (``tests/cases/packets/moved_lane3.hex``, written by ``make cases``) holds
+the packets of carriers 12 to 15 for symbols 0 to 7 when lane 3's air index lies 160 samples
+behind its radio's, so each window holds the samples 160 later in air time. Every packet is
+compared byte for byte with one of the two references, so a packet whose window mixes samples of
+the two framings fails. Note that a change to any sample of a window changes every PRB, so such a
+packet differs from beat 2 on. In lane_reset_issued a reset in frame 511 has every index of the
+symbol below ``M/2`` and one in frame 512 has them above it, and each reset falls before the
+lane's carriers can write again, whatever the phase of the lane's basic frames. Lane 0's carriers
+have their turns before the first beat of the symbol, so ``+reset_lane`` takes lanes 1 to 3, and
+``+pulse_frame`` a multiple of 256.
+
+The three runs of lane events in an issued symbol fail on release 1.2's RTL and on the frozen RTL,
+in Verilator and in the simulator (run ``30-issued-window-faults``). In lane_reset_issued lane 1's
+packets of the last symbol of frame 511 come, but carriers 4 to 7 of symbol 1 and carriers 6 and
+7 of symbol 3 are dropped and counted (``DROP_COUNT`` 4, then 6, drop bit set). In
+offset_back_issued and relock_back_issued the four packets of lane 3's carriers for symbol 1
+differ from the reference, while lane 3's later packets match the moved-lane reference and
+``DROP_COUNT`` stays 0. They stand as misses in the pending file until the RTL changes. The other
+six runs pass.
 
 Both reset runs pass on the frozen RTL and on release 1.2's, in Verilator and in the simulator.
 ``lane_core_reset`` did not reproduce the stale read of the earlier top run in about 1,500 draws of
@@ -335,7 +378,10 @@ every one was seen to fail the run that way. The reset runs also fail with
 ``+inject=inverted_after_flush`` (the inverted samples run on into symbol 2: ``carrier 4 symbol 2
 differs from the reference from beat 2 on``) and ``+inject=other_lane_error`` (a bad header on
 lane 2 in symbol 2: ``no packet for carrier 8 symbol 2``), and with a missing or malformed
-``+expected=`` file.
+``+expected=``, ``+frame_end=`` or ``+moved=`` file. The moved-lane reference with one bit flipped
+fails offset_back_issued and relock_back_issued with ``carrier 13 symbol 3 differs from the moved
+lane's reference from beat 60 on``. The checks of the three runs of lane events in an issued
+symbol were seen to fail by ``+inject`` on copies of the RTL on which each run passes.
 
 Unit benches
 ------------
@@ -493,6 +539,13 @@ What is not covered
   ports, and the 16-bit counters are never driven to their wrap. No run causes an elastic buffer
   slip, so ``SLIP_COUNT`` and the slip bit are only seen at zero.
 * The scan ports are held at 0, and ``test_mode`` is never raised in the testbench.
+* After lane 3's air index moves back, the specification's join rule puts its carriers' new join
+  index before the start of symbol 2, and release 1.2 sends their symbol 2. offset_back_issued and
+  relock_back_issued accept symbol 2 with or without those packets and require them from symbol 3
+  on. They do not check when the carriers become tracked again, nor an index that moves back while
+  a carrier's window is being read, a lane disabled and enabled again, or a move of another size.
+  lane_reset_issued resets lanes 1 to 3 only, and its resets are timed by the release's latency
+  from the issue to the first beat (about 440 cycles to carrier 4's turn).
 * Mutant survivors and the coverage figures are listed in the pending files with their counts.
 
 Seven mutants of the sign-off draw on the frozen RTL change nothing that a port or register shows

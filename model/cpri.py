@@ -120,6 +120,24 @@ def frame_lane(lane, first_index, basic_frames, lane_offset=0, axc_start=DEFAULT
     return words, start
 
 
+# Samples by the block's air index
+
+def framed_source(radio_offset, lane_offset, source=stimulus.samples):
+    """Sample source, by the block's air index, of a radio that frames at radio_offset.
+
+    The radio puts air index i at position i + radio_offset, and the block takes
+    that position back with LANE_OFFSET = lane_offset, so the block's index w
+    holds the radio's sample of index w + lane_offset - radio_offset. The result
+    takes (carrier, indices) as source does, for ofdm.symbol_packet.
+    """
+    shift = lane_offset - radio_offset
+
+    def shifted(carrier, indices):
+        return source(carrier, [grid.wrap(int(i) + shift) for i in indices])
+
+    return shifted
+
+
 # Deframer
 
 @dataclass

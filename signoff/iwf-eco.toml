@@ -164,7 +164,8 @@ reason = "registers are 32 bits at word addresses, so the byte address bits are 
 top = "iwf_extra_tb"
 files = ["tb/iwf_extra_tb.sv"]
 plusargs = ["+test=lane_header", "+test=axi_stall", "+test=lag_rejoin", "+test=lag_limit_rejoin",
-            "+test=lane_core_reset", "+test=lane_reset_alone"]
+            "+test=lane_core_reset", "+test=lane_reset_alone", "+test=lane_reset_issued",
+            "+test=offset_back_issued", "+test=relock_back_issued"]
 
 # Release 1.1: standard-cell power at TT on the bench workload, the SRAMs' share aside (release 1.0:
 # 107.8 mW). The specification's Clocking section, Register clock gating, derives it.

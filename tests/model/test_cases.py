@@ -104,5 +104,49 @@ class FrameEndPacketsTest(unittest.TestCase):
         self.assertEqual(self.lines, gen_cases.frame_end_lines())
 
 
+
+class MovedPacketsTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.lines = gen_cases.MOVED_OUTPUT.read_text().splitlines()
+
+    def test_headers(self):
+        self.assertIn("model/gen_cases.py", self.lines[0])
+        self.assertEqual(len(self.lines), 1 + 8 * 4 * LINES_PER_PACKET)
+        for k in range(8 * 4):
+            first = 1 + k * LINES_PER_PACKET
+            data, tail = packet_bytes(self.lines[first:first + LINES_PER_PACKET])
+            self.assertEqual(tail, bytes(8))
+            fields = packet.decode(data)
+            self.assertEqual((fields.frame_id, fields.subframe_id, fields.slot_id), (0, 0, 0))
+            self.assertEqual(fields.symbol_id, k // 4, f"packet {k}")
+            self.assertEqual(fields.eaxc_id, 12 + k % 4, f"packet {k}")
+
+    def test_payload_is_transform_of_later_window(self):
+        # The window of the symbol's grid, 160 samples later in air time. Carrier 12 is at full scale,
+        # and its clipped bins can pull it below the SQNR bar, so carriers 13 to 15 are taken.
+        expected = gen_cases.DEFAULT_OUTPUT.read_text().splitlines()
+        for k in (1, 4 + 2, 2 * 4 + 3, 7 * 4 + 1):
+            symbol, carrier = k // 4, 12 + k % 4
+            window = (136 if symbol == 0 else 1160 + 1096 * (symbol - 1) + 72) + 160
+            real, imag = stimulus.samples(carrier, np.arange(window, window + 1024))
+            reference = np.fft.fft(real + 1j * imag) / 32
+            reference = np.concatenate([reference[628:], reference[:396]])
+            first = 1 + k * LINES_PER_PACKET
+            data, _ = packet_bytes(self.lines[first:first + LINES_PER_PACKET])
+            fields = packet.decode(data)
+            values = [m << e for e, prb in zip(fields.exponents, fields.mantissas) for m in prb]
+            received = np.array(values[0::2]) + 1j * np.array(values[1::2])
+            error = received - reference
+            sqnr = 10 * np.log10(np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
+            self.assertGreater(sqnr, 30.0, f"packet {k}")
+            plain = 1 + (16 * symbol + carrier) * LINES_PER_PACKET
+            self.assertNotEqual(self.lines[first + 2:first + LINES_PER_PACKET],
+                                expected[plain + 2:plain + LINES_PER_PACKET], f"packet {k}")
+
+    def test_file_matches_generator(self):
+        self.assertEqual(self.lines, gen_cases.moved_lines())
+
 if __name__ == "__main__":
     unittest.main()

@@ -2,7 +2,7 @@
 
 import unittest
 
-from model import cpri, grid, stimulus
+from model import cpri, grid, ofdm, stimulus
 from model.grid import AIR_INDEX_MODULUS as M, SAMPLES_PER_FRAME as N
 
 
@@ -179,6 +179,44 @@ class LockTest(unittest.TestCase):
         indexer.write_offset(700_000)
         self.assertEqual(indexer.entry_index(later, 6, 950), grid.wrap(7 * N + 1032 - 700_000))
 
+
+
+class FramingTest(unittest.TestCase):
+
+    def check_framing(self, radio_offset, lane_offset):
+        # LANE_OFFSET 160 above the radio's framing: the block's index w holds air w + 160.
+        lane = 3
+        start = 4 * N + 2_000
+        words, first = cpri.frame_lane(lane, start, 3, radio_offset)
+        received, _, _ = deframe(words, lane, lane_offset, 6, (4, 2_100))
+        source = cpri.framed_source(radio_offset, lane_offset)
+        self.assertEqual(len(received), 4 * 96)
+        self.assertEqual(min(i for _, i in received), grid.wrap(first + radio_offset - lane_offset))
+        for (carrier, index), word in received.items():
+            real, imag = source(carrier, [index])
+            self.assertEqual(word, stimulus.pack(int(real[0]), int(imag[0])), f"carrier {carrier} index {index}")
+            self.assertEqual(word, stimulus.pack(*stimulus.sample(carrier, index + 160)))
+
+    def test_offset_written_past_radio(self):
+        self.check_framing(0, 160)
+
+    def test_radio_frames_earlier(self):
+        self.check_framing(-160, 0)
+
+    def test_matching_framing_is_the_stimulus(self):
+        source = cpri.framed_source(-1_200, -1_200)
+        indices = [0, 5, M - 1]
+        for got, want in zip(source(7, indices), stimulus.samples(7, indices)):
+            self.assertEqual(list(got), list(want))
+
+    def test_window_across_the_wrap(self):
+        symbol = grid.Symbol(frame=1023, half_subframe=19, symbol=55)
+        real, imag = ofdm.fft_window(13, symbol, cpri.framed_source(0, 160))
+        indices = [(symbol.window_start + 160 + n) % M for n in range(1024)]
+        want_real, want_imag = stimulus.samples(13, indices)
+        self.assertEqual(list(real), list(want_real))
+        self.assertEqual(list(imag), list(want_imag))
+        self.assertEqual(indices[-1], 159)
 
 if __name__ == "__main__":
     unittest.main()
