@@ -143,11 +143,12 @@ drew 26.6 mW; with one root and small buffers for each gate's branch, sized by l
 What a reset of one domain alone does:
 
 * ``rx_rst_nL`` drops lane ``L``'s lock, flushes its elastic buffer from both sides and clears its
-  carriers' tracking. The carriers rejoin at the first symbol that starts after the lane has locked
-  again and chosen its frame number. The core's copy of the reset acts even while the lane's
-  recovered clock is stopped, and after a lane or core reset the core takes the lane as locked only
-  once it has seen the receiver unlocked, so a lane whose clock stays stopped shows no lock after
-  the release.
+  carriers' tracking, as a lock loss does, and the symbols already issued for them are still sent
+  (Carriers, join index and tracking). The carriers rejoin at the first symbol that starts after the
+  lane has locked again and chosen its frame number, and after those symbols have been read. The
+  core's copy of the reset acts even while the lane's recovered clock is stopped, and after a lane
+  or core reset the core takes the lane as locked only once it has seen the receiver unlocked, so a
+  lane whose clock stays stopped shows no lock after the release.
 * ``core_rst_n`` flushes every elastic buffer's read side, and the write sides and lane front ends
   follow through their own copies of the core reset, so every lane locks again after the release. It clears the scheduler, the FFT valid flags, the output and every
   counter. The timing unit's frame and position are kept, so the carriers rejoin within a symbol of
@@ -262,6 +263,23 @@ records a join index, the air index of its first sample written after the event.
 for a symbol only if the symbol starts at or after its join index. A carrier that stops being active
 is untracked at once.
 
+A carrier that stops being active keeps its join index and written index until it joins again. Only
+a core reset clears them, and a lane reset leaves them as a lock loss does. A symbol already issued
+for the carrier is read at the carrier's turn, and its slack and epoch tests see the indices and
+ring words that it was issued with.
+
+While a carrier has an issued window that waits for its turn or is being read, it does not join
+again. It writes nothing into its ring until that window has been read, and its join index is its
+first sample after that. The reason is that its lane's new samples can lie anywhere against the old
+ones: an offset write, a relock after a lock loss, a lane reset, or a lane disabled and enabled
+again can move the lane's air index forward or back by any amount. Written at once, they could land
+on the issued window with the same epoch tag, which neither test sees, or move the written index
+past the window's slack. For example, when lane 3's offset is raised by 160 some 40 samples after
+the aligned end of symbol ``S``, carriers 12 to 15 leave at once and are still read for ``S``. Each
+of them joins again with its first sample after its own window of ``S`` has been read, about 3,300
+to 4,100 cycles after the aligned end, and is tracked from the first symbol that starts at or after
+that sample.
+
 A carrier whose written index lags the leading active carrier's by more than ``LAG_LIMIT`` samples
 (default 400) is untracked, counted in ``LAG_COUNT``, and rejoins with a new join index when the lag
 falls to the limit again. This keeps a lane whose clock or data has stopped from halting the others.
@@ -278,7 +296,8 @@ The scheduler starts at the first symbol that begins at or after the join index 
 join. A symbol is complete (its aligned end) when every carrier tracked for it has a written index at
 or past the symbol's end. The scheduler then issues the tracked carriers in carrier order, 256 FFT
 cycles each, back to back, and moves to the next symbol. A symbol with no tracked carrier is passed
-over at once.
+over at once. The carriers to issue are fixed at the aligned end, so a carrier that stops being
+active later is still read at its turn.
 
 When a carrier's turn comes, its window is checked against the ring's slack. If its written index
 lies more than 1,984 samples past the window's first sample, the window could be overwritten during
@@ -489,14 +508,22 @@ review or a failing test, and its commit gives that reason. The outline that goe
 is a die of 474.12 x 317.52 um (150,543 um2) and a core of 469.8 x 313.2 um, at 3:2 and 53% planned
 utilization.
 
-The one change since is release 1.2's flush handshake of ``lane_ebuf``. Its reason is two failing
-runs of the elastic buffer's unit bench on the frozen RTL, ``ebuf_tb +kinds=01000`` (a write-side
-reset alone lets the read side take a stale entry) and ``ebuf_tb +kinds=10000`` (two resets of one
-side close together end the second flush on the first acknowledge), both in ``make unit`` since
-commit 8f6044f (run ``27-ebuf-lone-resets``). The change is kept as the patch
-``eco/lane_ebuf.patch``, which the build applies to a copy of ``rtl/``, so that ``rtl/`` stays the
-frozen RTL from which release 1.1's layout is rebuilt, and release 1.2 is that layout with the
-change made by an ECO (units document, Elastic buffer flush).
+Two changes have been made since, for release 1.2. Each is kept as a patch in ``eco/``, which the
+build applies to a copy of ``rtl/``, so that ``rtl/`` stays the frozen RTL from which release 1.1's
+layout is rebuilt, and release 1.2 is that layout with the changes made by an ECO.
+
+* The flush handshake of ``lane_ebuf`` (``eco/lane_ebuf.patch``; units document, Elastic buffer
+  flush). Its reason is two failing runs of the elastic buffer's unit bench on the frozen RTL,
+  ``ebuf_tb +kinds=01000`` (a write-side reset alone lets the read side take a stale entry) and
+  ``ebuf_tb +kinds=10000`` (two resets of one side close together end the second flush on the
+  first acknowledge), both in ``make unit`` since commit 8f6044f (run ``27-ebuf-lone-resets``).
+* A carrier's issued windows kept through the events of its lane (``eco/issued_window.patch``;
+  units document, Issued windows and rejoin). Its reason is three failing runs of the second
+  testbench: ``lane_reset_issued`` (a lane reset while the lane's carriers of a symbol in frame 512
+  wait for their turn drops them and counts them in ``DROP_COUNT``), and ``offset_back_issued`` and
+  ``relock_back_issued`` (an offset write or a relock that moves lane 3's index 160 samples back
+  after a symbol is issued sends that symbol's packets of carriers 12 to 15 with samples of two
+  radio times), all three in run ``30-issued-window-faults``.
 
 Release
 -------
@@ -518,8 +545,8 @@ within release 1.0's pin regions but not at release 1.0's positions (integration
 and ``make final RELEASE=1.0`` still builds release 1.0's layout, whose rebuilt views equal them
 byte for byte (run ``25-release-1.0-views``).
 
-Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake fixed by an ECO (RTL
-freeze, above), which ``make final`` builds by default into ``build/eco``, and
+Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake and the issued windows
+fixed by an ECO (RTL freeze, above), which ``make final`` builds by default into ``build/eco``, and
 ``signoff/iwf-eco.toml`` is its sign-off configuration, with a frozen set against release 1.1's
 final layout. It is not declared until its whole sign-off with ``--record`` and a release run
 from a fresh clone end SIGNOFF PASS. Release 1.1 is then built with ``make final RELEASE=1.1``.

@@ -116,6 +116,9 @@ ring_writer (per lane)   ring_bank (x4)         ``write_valid``, ``write_address
                                                 ``write_data[255:0]``, ``write_ready``
 ring_writer              symbol_scheduler       per carrier ``active``, ``join_index[30:0]``,
                                                 ``written_index[30:0]``; per lane ``synced``
+symbol_scheduler         ring_writer            per carrier ``waiting``, ORed in ``iwf`` with
+                                                ``reading`` into ``window_issued``
+ring_read                ring_writer            per carrier ``reading``
 symbol_scheduler         ring_read              ``issue_valid``, ``issue_ready``, ``issue_carrier[3:0]``,
                                                 ``issue_window[30:0]``, ``issue_frame_id[7:0]``,
                                                 ``issue_subframe[3:0]``, ``issue_slot[5:0]``,
@@ -133,6 +136,34 @@ out_reorder              all of the FFT path    ``advance``, the common enable
 cfg_regs (cfg)           core units             settings, read directly over the 2:1 boundary
 core units               cfg_regs               status and counters, read directly
 ======================== ====================== =====================================================
+
+Issued windows and rejoin
+-------------------------
+
+A carrier's windows of the symbol being issued must be read as they were written, even when the
+carrier leaves meanwhile (specification, Carriers, join index and tracking). Two things in
+``ring_writer`` see to that.
+
+* ``join_index`` and ``written_index`` take the core reset alone (the writer's ``core_rst_n``
+  port). Every other register of the writer also takes the lane reset. The scheduler's slack test
+  reads ``written_index`` of the head of its issue list, which may belong to a lane that has just
+  been reset. With the index cleared to 0, a window whose first sample lies in frames 512 to 1023
+  would be taken as spent and dropped, because the drop interval from ``window_first + 1,985`` to
+  ``window_first + M/2`` then wraps past 0.
+* A carrier that is not active takes its bit of ``CARRIER_ENABLE`` into ``carrier_on`` only while
+  its ``window_issued`` is low. ``waiting`` is the scheduler's ``issue_mask``, the carriers of the
+  symbol being issued whose turn has not come. ``reading`` marks the carriers of the ring read's
+  pending command and of the command whose reads are under way, until the end of the block that
+  holds its last read. While either is set, the carrier does not join, so it writes nothing and its indices stay.
+  An active carrier is not held, so it writes on while its own window waits or is read.
+
+The hold is in place before a rejoin could start. A carrier can still enter the issue list at the
+first clock edge after it stops being active, because ``tracked`` follows ``active`` through one
+register, and ``carrier_on`` takes ``window_issued`` at the next edge. Every event that moves a
+lane's index clears ``synced``, and the next join needs a frame choice of nine cycles and the five
+stages of the pipeline behind it, so the earliest write of the new stream comes at least 15 cycles
+after the carrier stopped. A carrier disabled and enabled again within those cycles can rejoin
+first, but its lane's index has not moved, so its writes go past the window.
 
 Every core event (slip, drop, lag, lock loss, packet) is counted in the core, and ``cfg_regs`` sets
 its ``IRQ_STATUS`` bit when it sees the counter change. The core runs at twice the register clock, so

@@ -346,11 +346,14 @@ bench                        checks
 ``tb/unit/fft_tb.sv``        FFT and reorder against the model bit for bit, back to back and
                              with gaps, under random and long stalls of the common enable
 ``tb/unit/lane_tb.sv``       every ring word of two lanes against the stimulus, frame choice,
-                             the 1023 to 0 wrap, lock loss, slips, rx and core resets
+                             the 1023 to 0 wrap, lock loss, slips, rx and core resets, indices
+                             kept through lane events, no rejoin with an issued window
 ``tb/unit/timing_tb.sv``     the timing unit's position against an exact count for 10.6 M
                              cycles, a missing pulse, a pulse right after reset
-``tb/unit/scheduler_tb.sv``  join, lag, frame wrap and the drop rule with the real ring read
-``tb/unit/ring_read_tb.sv``  the FFT input order, stalls at random phases, stale epoch tags
+``tb/unit/scheduler_tb.sv``  join, lag, frame wrap and the drop rule with the real ring read,
+                             the carriers waiting for their turn
+``tb/unit/ring_read_tb.sv``  the FFT input order, stalls at random phases, stale epoch tags,
+                             the carriers whose windows are being read
 ``tb/unit/packet_tb.sv``     every packet byte, stale records, random ``tready`` stalls
 ``tb/unit/cfg_tb.sv``        the register file and the AXI4-Lite handshakes, resets
 ``tb/unit/ebuf_tb.sv``       one elastic buffer at five clock ratios and several phases, resets
