@@ -482,11 +482,13 @@ reroute_touched $start patch
 extract_both_corners eco_patch
 lassign [eco_figures patch] setup_wns hold_wns
 
-# Repair rounds on the extracted layout, as the routed ECO of release 1.1 runs them
+# Repair rounds on the extracted layout, as the routed ECO of release 1.1 runs them. Setup is
+# repaired to 10 ps: this extraction read a path of the patch 1.4 ps better than sign-off does.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-set ::env(SETUP_SLACK_MARGIN) 0
+set setup_margin 10
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 foreach round {1 2 3} {
-  if {$setup_wns >= 0 && $hold_wns >= $hold_margin} break
+  if {$setup_wns >= $setup_margin && $hold_wns >= $hold_margin} break
   set before [cell_state]
   remove_fillers
   global_route -start_incremental
@@ -495,7 +497,7 @@ foreach round {1 2 3} {
   set_case_analysis 0 [get_ports test_mode]
   # Setup or hold only as it misses: hold repair also pads endpoints that meet it narrowly, across
   # the whole block, which the ECO leaves alone
-  if {$setup_wns < 0} { repair_timing_helper -setup }
+  if {$setup_wns < $setup_margin} { repair_timing_helper -setup }
   if {$hold_wns < $hold_margin} { repair_timing_helper -hold }
   legalize_new_cells $start
   reroute_touched $before "round_$round"
