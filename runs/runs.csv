@@ -32,3 +32,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27-ebuf-lone-resets,8f6044f,unit,,,,,,,make unit on the frozen RTL with the elastic buffer bench's lone-reset kinds: +kinds=01000 and +kinds=10000 fail in Verilator and the simulator; the eleven released runs pass
 28-ebuf-handshake,15a0e32,unit,,,,,,,release 1.2 RTL (patched copy): make unit 13 of 13 in both simulators; signoff --only design bench mutants coverage on iwf-eco.toml PASS (coverage 98.9/97.2%; mutants 27 of 30 and 19 of 20); second bench reset runs pass
 29-eco,b652f4e,eco,0.0409,0,0.0096,,0,150543,release 1.2 ECO on release 1.1 final layout: 752 cells added (455 spares) 177 removed 0 moved 995 nets rerouted; frozen equiv structure crossings placement routing slack electrical pass; final netlist EQUIVALENT; own checks pass; whole sign-off not run
+30-issued-window-faults,1aadf81,bench,,,,,,,second bench on release 1.2 RTL before the issued-window change: lane_reset_issued offset_back_issued relock_back_issued fail (15/4/4 errors) in Verilator and the simulator; the six earlier runs pass
+31-issued-window-eco,b6a7714,eco,,,0.0096,,,150543,ECO of both patches on release 1.1 final layout: flow setup +10.4 ps after three repair rounds (first build with 0 margin: sign-off -1.0 ps); frozen structure placement crossings pass (2966 added 2456 removed 137 resized 13 moved 9100 nets); equiv FAIL 257 register bits (written_index 15..30); eqcheck INCONCLUSIVE; whole sign-off not run
