@@ -56,8 +56,13 @@ Cause, as far as it is known. The failing bits are the upper 16 of each carrier'
 index, whose reset the patch moves from the writer's reset to the core reset alone. The ECO stage
 rewired the D inputs of all 496 written-index flops, and the lower 15 bits of each compare equal,
 so the copied cones of the upper bits still read a net of the old netlist that the new netlist
-builds differently. The stage's cone comparison (``flow/eco_cones.py``) has not been traced for
-it.
+builds differently. The stage takes a layout net in place of a new one when the two agree on 4,096
+random patterns, and uniform patterns almost never carry into bit 15 of a counter (one pattern in
+32,768), so a net without the carry passes for one with it. A trial build with the patterns drawn
+in eight groups, each with its own chance of a one (0.008 to 0.992), left 103 registers that
+differ (the upper written-index bits again, and a lane's ``slip_toggle``), so no choice of
+patterns settles it: each net that the stage reuses or replaces needs a proof of equality, not a
+match on patterns. The trial's change is not kept.
 
 A first build of the same ECO repaired setup to 0 ps, as the elastic buffer's ECO had. The flow
 read +0.4 ps and the sign-off's slack check -1.0 ps, on ``core_reset.sync_n`` to a written-index
