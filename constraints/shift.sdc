@@ -10,10 +10,9 @@ foreach lane {0 1 2 3} {
 set_clock_uncertainty -setup 120 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Test mode: the reset synchronizers pass the reset inputs straight through. scan_en is left free, so
-# that its paths to every scan flop's SE pin and every clock gate's test pin are timed within its
-# budget, and the capture paths are timed at the shift period beside the shift paths.
-set_case_analysis 1 [get_ports test_mode]
+# Shift: scan flops take their scan input, clock gates are open and reset synchronizers pass
+# the reset inputs straight through
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -54,25 +53,6 @@ shift_budget $core $budget [get_ports {m_axis_* dl_in* dl_out* tu_* core_rst_n r
 # Configuration ports
 shift_budget $cfg $budget [get_ports {s_axil_* irq cfg_rst_n}]
 
-# Scan enable
-# scan_en reaches the registers of every domain, and the tester switches it against every clock. The
-# core copy of its budget times the core_clk and cfg_clk registers, which share one window, and each
-# lane gets a copy from its own clock's mean arrival.
-foreach lane {0 1 2 3} {
-  set lane_clock [at_mean_arrival rx_clk$lane]
-  set_input_delay {*}$lane_clock -max $budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$lane_clock -min 0 -add_delay [get_ports scan_en]
-}
-# Each copy times only its own domain. The lane clocks are asynchronous to the rest, so a copy
-# counted from one clock says nothing about the registers of another, and the crossing bounds below,
-# which are meant for register paths, would otherwise hold the core copy against the lanes' registers.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks rx_clk*]
-foreach lane {0 1 2 3} {
-  set others [lsearch -all -inline -not -exact {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} rx_clk$lane]
-  # a lane's copy into the core, cfg_clk and the other lanes
-  set_false_path -from [get_clocks rx_clk$lane] -through [get_ports scan_en] -to [get_clocks $others]
-}
-
 # Scan chains: 0 to 10 on core_clk, 11 on cfg_clk, 12 to 15 on rx_clk0..3
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain <= 10} {
@@ -88,7 +68,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Lane crossings
 # The lane clocks keep trees of their own in shift, so the crossings keep the form that they have in
 # the functional mode: a bound of one shift period without clock latency and no hold check. No
-# chain crosses a domain, so only capture paths cross.
+# chain crosses a domain, and while scan enable is high no register takes its functional input.
 foreach lane {0 1 2 3} {
   foreach {from to} [list rx_clk$lane core_clk core_clk rx_clk$lane cfg_clk rx_clk$lane] {
     set_max_delay $shift_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]

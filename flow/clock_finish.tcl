@@ -268,10 +268,9 @@ source $::env(FLOW_DIR)/scan_leaf_order.tcl
 set ::clock_tree_built 1
 source $::env(IWF_SDC)
 
-# Shift-mode hold: with scan_en free the scan paths are timed beside the functional ones. Setup
-# from scan_en is not repaired here, since at the functional period the 46,000 scan enable pins would
-# count as misses. The shift mode, which holds only test_mode, times it into every scan enable and
-# clock-gate test pin with 40% of the 4 ns period.
+# Shift-mode hold: with scan_en free the scan paths are timed beside the functional ones. Its own
+# setup is left to the shift mode (4 ns, 40% of it at the port), since at the functional period
+# the 46,000 scan enable pins would count as misses.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

@@ -3,8 +3,7 @@ ECO of the issued-window change and scan enable timing
 
 Release 1.2's RTL now carries two patches, the elastic buffers' flush handshake and the issued
 windows (specification, RTL freeze), and ``make final`` carries both into release 1.1's routed
-layout in one ECO stage. The shift mode's constraints now hold only ``test_mode``, so ``scan_en``
-is timed in shift. This run builds that layout and judges it with ``--only`` runs of the sign-off
+layout in one ECO stage. This run builds that layout and judges it with ``--only`` runs of the sign-off
 command and with the project's checks. The layout was built at commit b6a7714's flow and settings
 (the ECO margin and the except list of that commit), from the RTL and patches of commit 72bdfca.
 
@@ -72,13 +71,23 @@ stand in the frozen set's exceptions, which ``flow/frozen_except.py`` writes fro
 removed list and the two layouts.
 
 Scan enable. With case analysis 1 on ``scan_en`` in shift and 0 in functional mode, no path from
-``scan_en`` was timed in either mode. With only ``test_mode`` held, a timing run of the project on
-the elastic buffer's ECO layout times all 47,274 SE and clock-gate test pins: setup +45.3 ps and
-hold +146.4 ps at worst, the port reaching its pins in 249.5 to 2,112.3 ps at SS. The shift-mode
-timing models carry ``scan_en``'s setup and hold arcs.
+``scan_en`` is timed in either mode. Shift constraints that hold only ``test_mode``, with a copy of
+the budget from ``core_clk`` and one from each ``rx_clk`` and false paths that keep each copy to its
+own domain, were tried. A timing run of the project on the elastic buffer's ECO layout timed all
+47,274 SE and clock-gate test pins with them (setup +45.3 ps and hold +146.4 ps at worst, the port
+reaching its pins in 249.5 to 2,112.3 ps at SS), and the sign-off's crossings check passed. The
+early sign-off of the placed layout then failed its constrained check in the shift mode:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed, 1611 s
+           fail crossings/shift: core_clk to rx_clk0, rx_clk1 to rx_clk0, rx_clk2 to rx_clk0 and 1 more:
+                no bound on the paths to clockgate$_911/SE, clockgate$_912/SE and 1309 more; ...
+
+The false paths from one clock's copy of ``scan_en`` to another domain override the crossing bound
+that the check asks for. The change is taken back, and ``scan_en`` stays untimed.
 
 Not run: the sign-off's slack and electrical checks on the final build of this layout had not
 ended, and gatesim, DRC, LVS, grid, corners, parasitics, power, IR drop, sdc, clocks, constrained,
-exceptions and the record were not run on it. The sign-off's crossings check with the new shift
-constraints passed on the elastic buffer's ECO layout. Scan shift and the four-state reset run
+exceptions and the record were not run on it. Scan shift and the four-state reset run
 were started on this layout and had not ended.

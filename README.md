@@ -8,7 +8,7 @@ point and sends one eCPRI packet per carrier and symbol on a 128-bit AXI4-Stream
 in ASAP7 at 1.0625 GHz (941 ps) on `core_clk` at SS, 0.63 V, 100 C, with 22 SRAMs.
 
 **Status.** Release 1.1 (run `24-release-1.1`, commit d6f7710) is the signed-off release. Release
-1.2 is in work and not signed off. It mends three faults of releases 1.0 and 1.1, and `make final`
+1.2 is in work and not signed off. It mends two faults of releases 1.0 and 1.1, and `make final`
 and `make signoff` build it: release 1.1's layout first, then one ECO in `build/eco` that carries
 two patches to the frozen RTL (`eco/`) into that routed layout.
 
@@ -18,10 +18,6 @@ two patches to the frozen RTL (`eco/`) into that routed layout.
   issued when the air index lay in frames 512 to 1023, and an air index that moved back after a
   symbol was issued overwrote that symbol's ring window (run `30-issued-window-faults`). The three
   second-bench runs that show them fail on release 1.1's RTL and pass on release 1.2's.
-- `scan_en`, which no mode timed. The shift mode now holds only `test_mode`, so `scan_en` is timed
-  into every SE and clock-gate test pin at the shift period, and the hand-off adds shift-mode timing
-  models.
-
 The ECO of both patches (run `31-issued-window-eco`) passes the frozen, structure, placement and
 crossings checks, but its final netlist differs from the patched RTL's synthesis in 257 register
 bits (the sign-off's equiv check fails), so the ECO stage is to be mended before the whole sign-off
@@ -49,7 +45,7 @@ typical-only timing views carry the 10% derate and are estimates.
 |---|---|---|---|---|
 | elastic buffer resets of one side alone, and two close together (`ebuf_tb +kinds=01000`, `+kinds=10000`) | no stale or repeated entry | pass in both simulators (run `28-ebuf-handshake`) | fail (run `27-ebuf-lone-resets`) | fail (same RTL) |
 | a lane reset, an offset write or a relock while a symbol is issued (`lane_reset_issued`, `offset_back_issued`, `relock_back_issued`) | the issued symbol sent whole, bit for bit, `DROP_COUNT` unchanged | pass in Verilator and the simulator | fail (run `30-issued-window-faults`) | fail (same RTL) |
-| `scan_en` into every SE and clock-gate test pin, 40% of the 4 ns shift period | timed and met at SS and FF | timed in the shift mode: setup +45.3 ps, hold +146.4 ps over 47,274 pins (a timing run on run `29-eco`'s layout, run `31-issued-window-eco`); the sign-off's slack check not yet run with it | untimed | untimed |
+| `scan_en` into every SE and clock-gate test pin, 40% of the 4 ns shift period | timed and met at SS and FF | **untimed**: held by case analysis in both modes; constraints that time it were tried and failed the sign-off's constrained check (run `31-issued-window-eco`) | untimed | untimed |
 | final netlist against the RTL | EQUIVALENT | **fails**: the sign-off's equiv check finds 257 register bits that differ from the synthesized netlist; `make equivalence-eco` INCONCLUSIVE | EQUIVALENT | EQUIVALENT |
 | frozen set against release 1.1's final layout | pins, pin order, outline, placement, ports and clock tree unchanged but for the listed cells | passes 7 of 7: 2,966 cells added, 2,456 removed, 137 resized, 13 moved (widened by repair, listed), 9,100 nets rerouted | (none) | (none) |
 | core clock at SS, 0.63 V, 100 C | 941 ps | the flow's +10.4 ps after the ECO's repair; the sign-off's slack check not yet ended on this build (-1.0 ps on the first build, run `31-issued-window-eco`) | setup +76.3 ps at SS; hold +24.8 / +16.3 / +9.6 ps at SS / TT / FF | setup +46.4 ps; hold +23.7 / +14.7 / +7.2 ps |
@@ -76,8 +72,7 @@ Closed for release 1.2: the failing runs of each RTL fault stand in the benches 
 `27-ebuf-lone-resets`, `30-issued-window-faults`) and pass on the patched RTL, with `make unit` at
 13 of 13 and the mutants and coverage drawn on it meeting their bars; the units document says why
 the flush handshake holds (Elastic buffer flush) and why an issued window is read as it was written
-(Issued windows and rejoin); the shift mode times `scan_en`, and the integration notes say what is
-timed and what the shift-mode timing models carry. The interface specification and the
+(Issued windows and rejoin). The interface specification and the
 specification now state the counters' reset, address bits 1:0, a disabled lane's lock loss, the
 packets and frame pulse after a register reset, the backpressure budget in any 9,477 cycles, the
 gaps inside a packet, when a symbol is issued, how often the lag rule looks, and the unchecked
@@ -85,6 +80,11 @@ block type.
 
 Open:
 
+- `scan_en` is timed in no mode. Shift constraints that hold only `test_mode`, with a false path
+  that keeps each clock's copy of the budget to its own domain, timed all 47,274 SE and clock-gate
+  test pins with setup +45.3 ps and hold +146.4 ps, but the sign-off's constrained check found the
+  paths from `scan_en` into the lanes' clock gates unbounded in the shift mode (a false path
+  overrides the crossing bound), so they are not in (run `31-issued-window-eco`).
 - The ECO of both patches fails equivalence on bits 15 to 30 of every carrier's written index
   (run `31-issued-window-eco`); the ECO stage's cone copy is to be mended, the layout rebuilt, and
   the views made from it. Until then the whole sign-off with `--record` and the release run are
@@ -106,8 +106,8 @@ Weaknesses that no check fails on:
   within 3 samples of it, before the symbol is issued in the core, the carriers go without that
   symbol and the runs' expectation does not hold; no run moves an index while a window is being
   read, or disables and enables a lane in an issued symbol.
-- `scan_en` reaches its farthest pins in 2.1 ns at SS through a long buffer chain, 45 ps inside its
-  budget.
+- `scan_en` reaches its farthest pins in 2.1 ns at SS through a long buffer chain, 45 ps inside the
+  budget that the shift mode would give it.
 - 8,936 hold cells, as in release 1.1, and the timing models' clock-to-output carries no on-chip
   variation (integration notes).
 
@@ -128,8 +128,8 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | `make eco-rtl` | the patched RTL of release 1.2, `rtl/` with `eco/*.patch` applied, into `build/eco/rtl` |
 | `make equivalence-eco` | the ECO's final netlist against the patched RTL |
 | `make own-checks` | the project's checks on a layout: clock trees, Gray buses, clock-gate enables (`gate-enable-report`), SLVT share, outline, scan shift and the four-state reset run (checks of the project) |
-| `make handoff` | GDS, LEF, functional timing models at SS, TT and FF and shift timing models at SS and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into the layout's `handoff` folder |
-| `make views` | copies the LEF, the five timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
+| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into the layout's `handoff` folder |
+| `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
 | `make unit` | the unit benches in both simulators, on the release's RTL (13 of 13 pass for release 1.2) |
 | `make frame-wrap` | the long bench run with the first frame pulse at frame 1023, in both simulators (about 6 minutes) |
