@@ -353,14 +353,14 @@ lane's carriers can write again, whatever the phase of the lane's basic frames. 
 have their turns before the first beat of the symbol, so ``+reset_lane`` takes lanes 1 to 3, and
 ``+pulse_frame`` a multiple of 256.
 
-The three runs of lane events in an issued symbol fail on release 1.2's RTL and on the frozen RTL,
-in Verilator and in the simulator (run ``30-issued-window-faults``). In lane_reset_issued lane 1's
-packets of the last symbol of frame 511 come, but carriers 4 to 7 of symbol 1 and carriers 6 and
-7 of symbol 3 are dropped and counted (``DROP_COUNT`` 4, then 6, drop bit set). In
-offset_back_issued and relock_back_issued the four packets of lane 3's carriers for symbol 1
-differ from the reference, while lane 3's later packets match the moved-lane reference and
-``DROP_COUNT`` stays 0. They stand as misses in the pending file until the RTL changes. The other
-six runs pass.
+The three runs of lane events in an issued symbol fail on the frozen RTL and on the RTL with the
+elastic buffer's patch alone, in Verilator and in the simulator (run ``30-issued-window-faults``).
+In lane_reset_issued lane 1's packets of the last symbol of frame 511 come, but carriers 4 to 7 of
+symbol 1 and carriers 6 and 7 of symbol 3 are dropped and counted (``DROP_COUNT`` 4, then 6, drop
+bit set). In offset_back_issued and relock_back_issued the four packets of lane 3's carriers for
+symbol 1 differ from the reference, while lane 3's later packets match the moved-lane reference
+and ``DROP_COUNT`` stays 0. On release 1.2's RTL, with the issued-window patch, all three pass, as
+do the other six runs (run ``31-issued-window-eco``).
 
 Both reset runs pass on the frozen RTL and on release 1.2's, in Verilator and in the simulator.
 ``lane_core_reset`` did not reproduce the stale read of the earlier top run in about 1,500 draws of
