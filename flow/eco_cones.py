@@ -3,11 +3,14 @@
 
 Every net of the new netlist and of the layout gets a signature: its value under a few thousand
 random assignments of the registers' outputs, the ports and the macros' outputs, computed from the
-cells' Liberty functions. Where many registers or clock-gate enables differ behind one net (the
-store words' shared load enable), that net's loads move to the new netlist's net. Every input that
-still differs takes the new netlist's cone. A net of a new cone whose signature the layout already
-has is taken from the layout, nearest first; the rest is copied. The equivalence check proves the
-result, so a rare coincidence of signatures cannot pass unseen.
+cells' Liberty functions. Signatures only propose; proofs decide. Where many registers or clock-gate
+enables differ behind one net (the store words' shared load enable), that net's loads move to the new
+netlist's net. Every register, clock-gate enable, macro input and output port whose signature differs
+takes the new netlist's cone, and every other one is proved equal to the new netlist's by SAT sweeping
+of a miter, or takes the new cone too. Within a new cone, a net whose signature is a constant or a
+layout net's is taken from there only where a second miter proves it equal; the rest is copied. So
+random patterns that miss a rare case (a counter's carry into its upper bits) cannot reuse a wrong net.
+The equivalence checks then judge the routed result.
 """
 
 import argparse
@@ -15,6 +18,8 @@ import gzip
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -37,8 +42,8 @@ def register_of(instance):
     return re.sub(r"\$[^$]*$", "", plain(instance).replace("\\", ""))
 
 
-def python_function(text):
-    """A Liberty function as a Python expression on integers, every operator bracketed."""
+def parse_function(text):
+    """A Liberty function as a tree: ("or"|"and"|"xor", a, b), ("not", a), ("const", 0|1) or ("pin", name)."""
     tokens = re.findall(r"[A-Za-z_]\w*|[!()*+&|^']|[01]", text)
     position = 0
 
@@ -54,7 +59,7 @@ def python_function(text):
         left = both()
         while peek() in ("+", "|"):
             take()
-            left = f"({left} | {both()})"
+            left = ("or", left, both())
         return left
 
     def both():
@@ -62,41 +67,64 @@ def python_function(text):
         while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", ")")):
             if peek() in ("*", "&"):
                 take()
-            left = f"({left} & {exclusive()})"
+            left = ("and", left, exclusive())
         return left
 
     def exclusive():
         left = unary()
         while peek() == "^":
             take()
-            left = f"({left} ^ {unary()})"
+            left = ("xor", left, unary())
         return left
 
     def unary():
         token = take()
         if token == "!":
-            return f"(MASK ^ {unary()})"
+            return ("not", unary())
         if token == "(":
-            inner = either()
+            value = either()
             take()
-            value = inner
-        elif token == "0":
-            value = "0"
-        elif token == "1":
-            value = "MASK"
+        elif token in ("0", "1"):
+            value = ("const", int(token))
         else:
-            value = f"v['{token}']"
+            value = ("pin", token)
         while peek() == "'":
             take()
-            value = f"(MASK ^ {value})"
+            value = ("not", value)
         return value
 
     return either()
 
 
+def python_function(tree):
+    """A function tree as a Python expression on integers, one bit a pattern."""
+    kind = tree[0]
+    if kind == "pin":
+        return f"v['{tree[1]}']"
+    if kind == "const":
+        return "MASK" if tree[1] else "0"
+    if kind == "not":
+        return f"(MASK ^ {python_function(tree[1])})"
+    operator = {"or": "|", "and": "&", "xor": "^"}[kind]
+    return f"({python_function(tree[1])} {operator} {python_function(tree[2])})"
+
+
+def smt_function(tree, symbols):
+    """A function tree as an SMT-LIB term, with each pin's symbol from SYMBOLS."""
+    kind = tree[0]
+    if kind == "pin":
+        return symbols[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_function(tree[1], symbols)})"
+    return f"({kind} {smt_function(tree[1], symbols)} {smt_function(tree[2], symbols)})"
+
+
 def read_functions(libraries):
-    """Output pin functions of every Liberty cell, as compiled Python expressions."""
+    """Output pin functions of every Liberty cell, as compiled Python expressions and as trees."""
     functions = defaultdict(dict)
+    trees = defaultdict(dict)
     for path in libraries:
         opener = gzip.open if path.endswith(".gz") else open
         cell = pin = None
@@ -112,8 +140,9 @@ def read_functions(libraries):
                     continue
                 match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
                 if match and cell and pin:
-                    functions[cell][pin] = compile(python_function(match.group(1)), f"{cell}/{pin}", "eval")
-    return functions
+                    trees[cell][pin] = parse_function(match.group(1))
+                    functions[cell][pin] = compile(python_function(trees[cell][pin]), f"{cell}/{pin}", "eval")
+    return functions, trees
 
 
 def read_outputs(lefs):
@@ -185,6 +214,9 @@ class Netlist:
                         self.loads[net].append((name, f"{pin}[{bit}]" if len(nets) > 1 else pin))
         self.registers = {register_of(name): name for name, (master, _) in self.cells.items()
                           if SEQUENTIAL.match(master)}
+        # output ports that a netlist joins to another net by an assignment
+        self.aliases = {plain(left): plain(right) for left, right in
+                        re.findall(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", body, re.M)}
         self.values = {}
         self.fixed = set()
 
@@ -313,6 +345,161 @@ class Netlist:
         return found
 
 
+class Miter:
+    """Proofs that nets of the layout and of the new netlist are equal, many at a time: a miter with one
+    output for each claim, the exclusive or of its two nets, over their combinational cones down to
+    shared leaves (register outputs, ports and macro outputs, named as in leaf_key, with a register's Q
+    the complement of its QN), which ABC reduces by SAT sweeping (fraig). An output that becomes the
+    constant 0 is proved (SAT sweeping merges only nodes that its solver proves equal); one that does not
+    is taken as differing, whether it does or the sweep ran out of conflicts, and the caller then copies
+    or rewires. A net of the layout that a substitution changes
+    is taken from the patched layout ("patched")."""
+
+    def __init__(self, layout, new, trees, folder, conflicts):
+        self.layout = layout
+        self.new = new
+        self.trees = trees
+        self.folder = folder
+        self.conflicts = conflicts
+        self.replaced = {}  # layout net: (new net, inverted)
+        self.changed = set()  # layout nets in the fan-out of the replaced nets
+        self.runs = 0
+        self.claims = 0
+        self.proved = 0
+        self.tables = {}
+        shutil.rmtree(folder, ignore_errors=True)
+
+    def replace(self, replaced, changed):
+        self.replaced.update(replaced)
+        self.changed.update(changed)
+
+    def table(self, master, pin, order):
+        """The function of MASTER's output PIN as a truth table over the input pins in ORDER."""
+        if (master, pin, order) not in self.tables:
+            tree = self.trees.get(master, {}).get(pin)
+            if tree is None:
+                raise SystemExit(f"eco_cones: no function for {master}/{pin}")
+            size = 1 << len(order)
+            values = {name: sum(1 << row for row in range(size) if row >> index & 1)
+                      for index, name in enumerate(order)}
+            self.tables[(master, pin, order)] = eval(compile(python_function(tree), "table", "eval"),
+                                                     {"MASK": (1 << size) - 1, "v": values})
+        return self.tables[(master, pin, order)]
+
+    def prove(self, claims):
+        """For each claim ((side, net), (side, net), inverted), True where it is proved. A side is
+        "layout", "patched", "new" or "const" (net 0 or 1)."""
+        if not claims:
+            return []
+        self.runs += 1
+        names = {}
+        inputs = {}
+        lines = []
+
+        def leaf(key):
+            inverted = key.startswith("register ") and key.endswith(" Q")
+            if inverted:
+                key = key[:-2] + " QN"
+            if key not in inputs:
+                inputs[key] = f"k{len(inputs)}"
+            if not inverted:
+                return inputs[key]
+            if ("q", key) not in names:
+                names[("q", key)] = f"{inputs[key]}_q"
+                lines.append(f".names {inputs[key]} {inputs[key]}_q\n0 1")
+            return names[("q", key)]
+
+        def signal(side, net):
+            if side == "const":
+                name = f"const{net}"
+                if ("const", net) not in names:
+                    names[("const", net)] = name
+                    lines.append(f".names {name}" + ("\n1" if net else ""))
+                return name
+            if side == "patched":
+                if net in self.replaced:
+                    target, inverted = self.replaced[net]
+                    source = signal("new", target)
+                    if not inverted:
+                        return source
+                    if ("patched", net) not in names:
+                        names[("patched", net)] = f"p{len(names)}"
+                        lines.append(f".names {source} {names[('patched', net)]}\n0 1")
+                    return names[("patched", net)]
+                if net not in self.changed:
+                    return signal("layout", net)
+            netlist = self.new if side == "new" else self.layout
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if (side, current) in names:
+                    stack.pop()
+                    continue
+                key = netlist.leaf_key(current)
+                if key is not None:
+                    names[(side, current)] = leaf(key)
+                    stack.pop()
+                    continue
+                cell, pin = netlist.driver[current][:2]
+                pins = netlist.inputs_of(cell)
+                order = tuple(sorted(pins))
+                sources = []
+                missing = []
+                for name in order:
+                    item = pins[name]
+                    if side == "patched" and (item in self.replaced or item not in self.changed):
+                        sources.append(signal("patched", item))
+                    elif (side, item) in names:
+                        sources.append(names[(side, item)])
+                    else:
+                        missing.append(item)
+                if missing:
+                    stack.extend(missing)
+                    continue
+                table = self.table(netlist.cells[cell][0], pin, order)
+                name = f"{side[0]}{len(names)}"
+                rows = [format(row, f"0{len(order)}b")[::-1][:len(order)] + " 1" for row in range(1 << len(order))
+                        if table >> row & 1]
+                if not order:
+                    rows = ["1"] if table & 1 else []
+                lines.append(f".names {' '.join(sources)} {name}" + "".join("\n" + row for row in rows))
+                names[(side, current)] = name
+                stack.pop()
+            return names[(side, net)]
+
+        outputs = []
+        for index, (first, second, inverted) in enumerate(claims):
+            a = signal(*first)
+            b = signal(*second)
+            outputs.append(f"o{index}")
+            lines.append(f".names {a} {b} o{index}\n" + ("00 1\n11 1" if inverted else "10 1\n01 1"))
+        os.makedirs(self.folder, exist_ok=True)
+        miter = os.path.join(self.folder, f"miter{self.runs}.blif")
+        swept = os.path.join(self.folder, f"swept{self.runs}.blif")
+        with open(miter, "w") as handle:
+            handle.write(".model miter\n.inputs " + " ".join(inputs.values() or ["unused"]) + "\n")
+            handle.write(".outputs " + " ".join(outputs) + "\n" + "\n".join(lines) + "\n.end\n")
+        log = os.path.join(self.folder, f"abc{self.runs}.log")
+        with open(log, "w") as handle:
+            result = subprocess.run(["yosys-abc", "-c", f"read_blif {miter}; strash; print_stats; &get -n; "
+                                     f"&fraig -x -C {self.conflicts}; &put; print_stats; write_blif {swept}"],
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not os.path.exists(swept):
+            raise SystemExit(f"eco_cones: the SAT sweep failed, see {log}")
+        zero = set()
+        text = open(swept).read()
+        for block in re.split(r"\n(?=\.)", text.replace("\\\n", "")):
+            words = block.split()
+            if len(words) >= 2 and words[0] == ".names" and len(block.splitlines()[0].split()) == 2:
+                rows = block.splitlines()[1:]
+                if all(row.strip() in ("", "0") for row in rows):
+                    zero.add(words[1])
+        answers = [f"o{index}" in zero for index in range(len(claims))]
+        self.claims += len(claims)
+        self.proved += sum(answers)
+        return answers
+
+
 def gate_groups(netlist):
     """Each clock gate by the registers on its GCLK net."""
     groups = {}
@@ -352,16 +539,19 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with pin directions")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty with cell functions")
     parser.add_argument("--shared", type=int, default=4, help="fewest changed registers behind a net that is replaced")
+    parser.add_argument("--conflicts", type=int, default=100000, help="the SAT sweep's conflict limit for one node")
     parser.add_argument("--out", required=True, help="patch, one Tcl list a line")
     args = parser.parse_args()
 
     outputs = read_outputs(args.lef)
-    functions = read_functions(args.liberty)
+    functions, trees = read_functions(args.liberty)
     old = Netlist(args.old, outputs, functions)
     new = Netlist(args.new, outputs, functions)
     layout = Netlist(args.layout, outputs, functions)
     places = read_places(args.layout_def)
     sys.setrecursionlimit(100000)
+    prover = Miter(layout, new, trees, os.path.join(os.path.dirname(os.path.abspath(args.out)), "proofs"),
+                   args.conflicts)
 
     # clock gates of the layout by the registers behind them, as synthesis grouped them
     old_groups = gate_groups(old)
@@ -406,6 +596,18 @@ def main():
             roots.append(("cell", cell, "D", pin_net(layout, cell, "D")))
     for gate in new_gate_of:
         roots.append(("cell", gate, "ENA", pin_net(layout, gate, "ENA")))
+    # the macros' inputs but their clocks, and the output ports
+    for cell, (master, pins) in sorted(layout.cells.items()):
+        if layout.is_macro(master):
+            for pin, nets in sorted(pins.items()):
+                if pin in outputs.get(master, ()) or "clk" in pin.lower():
+                    continue
+                for bit, net in enumerate(nets):
+                    roots.append(("cell", cell, f"{pin}[{bit}]" if len(nets) > 1 else pin, net))
+    # (the scan outputs are left out: the scan stitch drives them, and the shift run checks the chains)
+    for port in sorted(layout.output_ports):
+        if not port.startswith("scan_out["):
+            roots.append(("port", port, "", layout.aliases.get(port, port)))
     missing = wrong(roots)
     print(f"eco_cones: {len(missing)} register and gate inputs differ")
 
@@ -461,9 +663,12 @@ def main():
                 layout.values.update(changes)
                 layout.fixed.update(replaced)
                 touched.update(changes)
+                taken = {}
                 for net, target in replaced.items():
-                    substitutions.append((net, candidates[target] if target in candidates else
-                                          (candidates[MASK ^ target][0], not candidates[MASK ^ target][1])))
+                    taken[net] = (candidates[target] if target in candidates else
+                                  (candidates[MASK ^ target][0], not candidates[MASK ^ target][1]))
+                    substitutions.append((net, taken[net]))
+                prover.replace(taken, changes)
                 target, invert = candidates[best]
                 print(f"eco_cones: {len(heads)} nets such as {heads[0]} ({layout.driver[heads[0]][0]}) replaced by "
                       f"{'!' if invert else ''}{target} of the new netlist: {mended} inputs mended")
@@ -474,12 +679,17 @@ def main():
             break
     print(f"eco_cones: {len(missing)} register and gate inputs still differ")
 
-    copied = {}
-    order = []
-
-    def nearest(candidates, anchor):
-        return min(candidates, key=lambda item: abs(places.get(item[0], anchor)[0] - anchor[0])
-                   + abs(places.get(item[0], anchor)[1] - anchor[1]))
+    # Random patterns show a difference, never an equality: every other input is proved equal to the new
+    # netlist's in the layout with the substitutions, or rewired.
+    pending = [(kind, cell, pin, net) for kind, cell, pin, net in roots if (kind, cell, pin) not in missing]
+    answers = prover.prove([(("patched", net), ("new", expected(kind, cell, pin)), False)
+                            for kind, cell, pin, net in pending])
+    unproved = {(kind, cell, pin) for (kind, cell, pin, net), answer in zip(pending, answers) if not answer}
+    print(f"eco_cones: {len(pending) - len(unproved)} other inputs proved equal, {len(unproved)} not proved")
+    missing |= unproved
+    for kind, cell, pin in sorted(missing):
+        if kind == "port":
+            raise SystemExit(f"eco_cones: output port {cell} differs, and the patch rewires no port")
 
     # layout nets by value, for reuse; nets of the clock trees and the scan path are left out, and so
     # are the nets that the replaced nets feed, which could close a loop
@@ -492,77 +702,113 @@ def main():
             continue
         by_value[layout.value(net)].append((cell, pin))
 
-    def reference(net, anchor):
-        """How the layout gets the new netlist's NET: an existing pin, a port, a constant or a copy."""
-        key = new.leaf_key(net)
-        if key is not None:
-            kind, name, *pin = key.split(" ")
-            if kind == "register":
-                cell = layout.registers.get(name) or new.registers[name]
-                return f"pin {{{cell}}} {pin[0]}"
-            if kind == "port":
-                return f"port {{{name}}}"
-            if kind == "macro":
-                return f"pin {{{name}}} {pin[0]}"
-            raise SystemExit(f"eco_cones: net {net} of the new netlist has no driver")
-        value = new.value(net)
-        if value == 0 or value == MASK:
-            return f"const {int(value == MASK)}"
-        if value in by_value:
-            cell, pin = nearest(by_value[value], anchor)
-            return f"pin {{{cell}}} {pin}"
-        cell = new.driver[net][0]
-        if cell not in copied:
-            copied[cell] = None
-            master, pins = new.cells[cell]
-            connections = []
-            for name, nets in sorted(pins.items()):
-                if not nets:
-                    continue
-                if name in outputs.get(master, ()):
-                    connections.append(f"{name} {{new {{{nets[0]}}}}}")
-                else:
-                    connections.append(f"{name} {{{reference(nets[0], anchor)}}}")
-            copied[cell] = (master, connections)
-            order.append(cell)
-        return f"new {{{net}}}"
+    def build(refused):
+        """The patch, with the constants and layout nets that it takes in place of copies (claims)."""
+        copied = {}
+        order = []
+        claims = {}
 
-    def inverted(net, anchor):
-        """A copied inverter of the new netlist's NET."""
-        name = f"inverter_{net.strip('_')}"
-        if name in copied:
+        def reference(net, anchor):
+            """How the layout gets the new netlist's NET: an existing pin, a port, a constant or a copy. A
+            constant or a layout net stands in only where it is proved equal to NET."""
+            key = new.leaf_key(net)
+            if key is not None:
+                kind, name, *pin = key.split(" ")
+                if kind == "register":
+                    cell = layout.registers.get(name) or new.registers[name]
+                    return f"pin {{{cell}}} {pin[0]}"
+                if kind == "port":
+                    return f"port {{{name}}}"
+                if kind == "macro":
+                    return f"pin {{{name}}} {pin[0]}"
+                raise SystemExit(f"eco_cones: net {net} of the new netlist has no driver")
+            value = new.value(net)
+            if (value == 0 or value == MASK) and (net, "const") not in refused:
+                claims[(net, "const")] = (("new", net), ("const", int(value == MASK)), False)
+                return f"const {int(value == MASK)}"
+            # a constant signature says nothing of a layout net, and a net refused twice is copied
+            candidates = [] if value in (0, MASK) or refusals[net] >= 2 else \
+                [item for item in by_value.get(value, ()) if (net, item) not in refused]
+            if candidates:
+                cell, pin = min(candidates, key=lambda item: abs(places.get(item[0], anchor)[0] - anchor[0])
+                                + abs(places.get(item[0], anchor)[1] - anchor[1]))
+                claims[(net, (cell, pin))] = (("new", net), ("layout", pin_net(layout, cell, pin)), False)
+                return f"pin {{{cell}}} {pin}"
+            cell = new.driver[net][0]
+            if cell not in copied:
+                copied[cell] = None
+                master, pins = new.cells[cell]
+                connections = []
+                for name, nets in sorted(pins.items()):
+                    if not nets:
+                        continue
+                    if name in outputs.get(master, ()):
+                        connections.append(f"{name} {{new {{{nets[0]}}}}}")
+                    else:
+                        connections.append(f"{name} {{{reference(nets[0], anchor)}}}")
+                copied[cell] = (master, connections)
+                order.append(cell)
+            return f"new {{{net}}}"
+
+        def inverted(net, anchor):
+            """A copied inverter of the new netlist's NET."""
+            name = f"inverter_{net.strip('_')}"
+            if name in copied:
+                return f"new {{{name}}}"
+            copied[name] = ("INVx2_ASAP7_75t_R", [f"A {{{reference(net, anchor)}}}", f"Y {{new {{{name}}}}}"])
+            order.append(name)
             return f"new {{{name}}}"
-        copied[name] = ("INVx2_ASAP7_75t_R", [f"A {{{reference(net, anchor)}}}", f"Y {{new {{{name}}}}}"])
-        order.append(name)
-        return f"new {{{name}}}"
 
-    lines = []
-    for net, (target, invert) in substitutions:
-        cell, pin = layout.driver[net][:2]
-        anchor = places.get(cell, (0, 0))
-        source = inverted(target, anchor) if invert else reference(target, anchor)
-        lines.append(f"loads {{{cell}}} {pin} {{{source}}}")
+        lines = []
+        for net, (target, invert) in substitutions:
+            cell, pin = layout.driver[net][:2]
+            anchor = places.get(cell, (0, 0))
+            source = inverted(target, anchor) if invert else reference(target, anchor)
+            lines.append(f"loads {{{cell}}} {pin} {{{source}}}")
 
-    added = []
-    for register, cell in sorted(new.registers.items()):
-        if register in layout.registers:
-            continue
-        added.append(register)
-        master, pins = new.cells[cell]
-        anchor = places[max(layout.registers.values(), key=lambda other: len(os.path.commonprefix([other, cell])))]
-        lines.append(f"register {{{cell}}} {master} {{{pins['CLK'][0]}}} {{{reference(pins['D'][0], anchor)}}}")
-    for kind, cell, pin in sorted(missing):
-        target = expected(kind, cell, pin)
-        lines.append(f"input {{{cell}}} {pin} {{{reference(target, places[cell])}}}")
+        added = []
+        for register, cell in sorted(new.registers.items()):
+            if register in layout.registers:
+                continue
+            added.append(register)
+            master, pins = new.cells[cell]
+            anchor = places[max(layout.registers.values(), key=lambda other: len(os.path.commonprefix([other, cell])))]
+            lines.append(f"register {{{cell}}} {master} {{{pins['CLK'][0]}}} {{{reference(pins['D'][0], anchor)}}}")
+        for kind, cell, pin in sorted(missing):
+            target = expected(kind, cell, pin)
+            lines.append(f"input {{{cell}}} {pin} {{{reference(target, places[cell])}}}")
 
-    # A register takes the new netlist's cell tag where it changed ($_DFF_P_ to $_DFFE_PP_): the
-    # equivalence check pairs registers by their full names.
-    renamed = 0
-    for register, cell in sorted(layout.registers.items()):
-        if register in new.registers and new.registers[register] != cell:
-            lines.append(f"rename {{{cell}}} {{{new.registers[register]}}}")
-            renamed += 1
+        # A register takes the new netlist's cell tag where it changed ($_DFF_P_ to $_DFFE_PP_): the
+        # equivalence check pairs registers by their full names.
+        renamed = 0
+        for register, cell in sorted(layout.registers.items()):
+            if register in new.registers and new.registers[register] != cell:
+                lines.append(f"rename {{{cell}}} {{{new.registers[register]}}}")
+                renamed += 1
 
+        return copied, order, lines, added, renamed, claims
+
+    # A constant or a layout net that agrees with a net of the new netlist on the random patterns stands
+    # in for it only once proved equal: the patch is built again without the claims that were not, until
+    # every claim that it makes is proved. A net with two refused claims is copied.
+    refused = set()
+    refusals = defaultdict(int)
+    proved = set()
+    for attempt in range(1, 9):
+        copied, order, lines, added, renamed, claims = build(refused)
+        pending = [key for key in claims if key not in proved]
+        answers = prover.prove([claims[key] for key in pending])
+        proved.update(key for key, answer in zip(pending, answers) if answer)
+        failed = [key for key, answer in zip(pending, answers) if not answer]
+        print(f"eco_cones: build {attempt}: {len(claims)} constants and layout nets taken in place of copies, "
+              f"{len(pending) - len(failed)} newly proved, {len(failed)} not proved")
+        if not failed:
+            break
+        refused.update(failed)
+        for net, _ in failed:
+            refusals[net] += 1
+    else:
+        raise SystemExit("eco_cones: claims still unproved after 8 builds")
     cells = [f"cell {{{cell}}} {master} {{{' '.join(connections)}}}" for cell, (master, connections) in
              ((cell, copied[cell]) for cell in order)]
     with open(args.out, "w") as handle:
