@@ -64,7 +64,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the final routed database into the ``handoff`` folder of the
-flow's build folder (``build/flow/handoff``). The abstract, the three timing models and the pin order
+flow's build folder (``build/flow/handoff``). The abstract, the five timing models and the pin order
 are also kept in ``views/``, each with a first line that names its generator. ``make views`` copies
 them there from the last hand-off, and the sign-off command's rebuilt check holds the committed
 copies equal to the ones just built. The GDS, netlist and parasitics are build outputs only.
@@ -79,6 +79,9 @@ abstract              ``iwf.lef`` (``views/``)         outline, signal pins on t
 timing models         ``iwf_ss.lib``,                  functional mode from the routed block with its
                       ``iwf_tt.lib``,                  parasitics, one session for each corner (SS 0.63 V
                       ``iwf_ff.lib`` (``views/``)      100 C, TT 0.70 V 25 C, FF 0.77 V 0 C)
+shift timing models   ``iwf_shift_ss.lib``,            shift mode (``iwf_shift.sdc``) in the same way,
+                      ``iwf_shift_ff.lib``             at SS and FF, with the arcs of ``scan_en``
+                      (``views/``)
 netlist               ``iwf.v``                        final netlist with scan chains and SRAM instances
 parasitics            ``iwf_max.spef``,                the extraction of the final layout, named by
                       ``iwf_min.spef``                 corner
@@ -106,8 +109,10 @@ What the views leave out:
   arc, and with no source latency at the clock pins. The chip adds its own drivers and clock latency.
   The models leave out path exceptions that name ``-through`` or ``-to`` points, so they can be
   slightly tighter than the block's own timing.
-* The models cover the functional mode only. Scan shift is timed at the chip from the netlist, the
-  parasitics and ``iwf_shift.sdc``.
+* The functional models hold ``scan_en`` and ``test_mode`` at 0, so they have no arc on either. The
+  shift models hold ``test_mode`` at 1 and leave ``scan_en`` free. They give its setup and hold
+  against each clock pin that it reaches, besides the ``scan_in`` and ``scan_out`` arcs, so a chip
+  timed with them checks ``scan_en`` as sign-off does (Ports and budgets). They have no TT view.
 * The models' clock-to-output arcs carry no on-chip variation. The chip must derate the block's
   cell delays as it derates any cell's, 5% at sign-off.
 
@@ -141,7 +146,8 @@ clock          frequency      source       what the chip provides
                                            asynchronous to all others
 ============== ============== ============ =========================================================
 
-In scan shift every clock pin is driven at 250 MHz, with ``scan_en`` and ``test_mode`` at 1.
+In test mode every clock pin is driven at 250 MHz with ``test_mode`` at 1, and ``scan_en`` selects shift
+(1) or capture (0).
 
 Inside the block every ``core_clk`` and ``cfg_clk`` sink lies in one 80 ps window at SS and FF, and
 the insertion delay is at most 350 ps for ``core_clk`` and for each ``rx_clk``. That window assumes
@@ -236,6 +242,16 @@ counted from the mean arrival of its own clock. The lane resets count from ``cor
 since the core's copy of each lane reset has the later tree. The scan chains are 0 to 10 on
 ``core_clk``, 11 on ``cfg_clk`` and 12 to 15 on ``rx_clk0..3``, and in functional mode their ports
 take 40% of that clock's period (376, 753 and 1,085 ps).
+
+``scan_en`` is held at 0 in functional mode and timed in shift mode, where only ``test_mode`` is
+held. When the tester switches it between shift and capture, it must reach every scan flop's SE pin
+and every clock gate's test pin before the next edge of that register's clock. Its budget is 1,600
+ps, minimum 0, counted from the mean arrival of the register's own clock: from ``core_clk`` for the
+``core_clk`` and ``cfg_clk`` registers, which share one window, and from ``rx_clkL`` for lane ``L``.
+The chip must therefore meet it against every clock. A copy that reaches another domain's registers
+keeps only a bound of two shift periods without clock latency, like a crossing, since the copy of
+those registers' own clock times them. Sign-off checks setup and hold on all these pins at SS and FF,
+and the shift timing models carry the same arcs. ``test_mode`` is static and is not timed.
 
 Each reset input has one ``core_clk`` period (941 ps) from the pin to every synchronizer, with no
 removal check. From ``core_rst_n`` to the ``m_axis`` outputs and from ``cfg_rst_n`` to the
@@ -375,11 +391,14 @@ same constraints.
      - setup 120 ps, hold 8 ps
    * - mode pins
      - ``test_mode`` and ``scan_en`` at 0
-     - ``test_mode`` and ``scan_en`` at 1, so the reset synchronizers pass their input and the clock
-       gates are open through their test pin
+     - ``test_mode`` at 1, so the reset synchronizers pass their input. ``scan_en`` is free: at 1 it
+       shifts and opens the clock gates through their test pin, at 0 it captures
    * - port delays
      - as in the port table
-     - 40% of the period on every port
+     - 40% of the period on every port, and on ``scan_en`` against ``core_clk`` and each
+       ``rx_clk``: the copy of a register's own clock (``core_clk`` for ``cfg_clk``) times it with
+       setup and hold, and a copy that crosses to another domain keeps a bound of two shift periods
+       without clock latency
    * - crossings
      - ``set_max_delay -ignore_clock_latency`` and a false hold path on each crossing, never a clock
        group. The crossings are the Gray pointers (700 ps), the elastic buffer data, the settings

@@ -71,8 +71,13 @@ reset that every other register, clock-gate enable and state machine of the doma
 reset asserted close to a clock edge reaches the registers only on a clean edge. The core keeps its
 own synchronized copy of each ``rx_rst_n``.
 
-In scan shift mode (``test_mode`` = 1) the reset synchronizers pass the reset input straight through,
-and clock gates are enabled through their test pin by ``scan_en``.
+In test mode (``test_mode`` = 1) the reset synchronizers pass the reset input straight through, and
+``scan_en`` selects shift (1), in which every scan flop takes its scan input and every clock gate is
+enabled through its test pin, or capture (0). The shift constraints hold only ``test_mode``, so
+``scan_en`` is timed into every SE pin and clock-gate test pin at SS and FF, within 40% of the
+4,000 ps shift period counted from the mean arrival of ``core_clk`` for the core and configuration
+registers and of its own ``rx_clk`` for a lane's, and the capture paths are timed with it. In
+functional mode both are held at 0.
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~

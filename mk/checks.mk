@@ -1,4 +1,5 @@
-# Project checks beyond the sign-off command. Each writes into build/checks and fails on a miss.
+# Project checks beyond the sign-off command. Each writes into build/checks and fails on a miss, but
+# scan-en-report, which only reports.
 
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
@@ -42,7 +43,8 @@ STA_SETTINGS = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK
   CHECK_GRAY_SPREAD_PS=$(GRAY_SPREAD_LIMIT_PS) CHECK_GRAY_DELAY_PS=$(GRAY_DELAY_LIMIT_PS) \
   CHECK_GRAY_BUSES=$(GRAY_BUSES) CHECK_GATE_PATHS=$(GATE_PATHS)
 
-.PHONY: own-checks clock-tree-report gray-bus-report gate-enable-report slvt-share outline-report scan-shift reset-x frame-wrap
+.PHONY: own-checks clock-tree-report gray-bus-report gate-enable-report slvt-share outline-report scan-shift reset-x frame-wrap \
+  scan-en-report
 
 own-checks: clock-tree-report gray-bus-report gate-enable-report slvt-share outline-report scan-shift reset-x
 
@@ -89,6 +91,22 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(CHECK_SCAN_NETLIST) --bench tb/scan/scan_shift_tb.sv \
 	  $(foreach model,$(wildcard macros/*.v),--model $(model)) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 	  --build $(CHECKS_BUILD)/scan --report $(CHECKS_BUILD)/scan_shift.txt --jobs $(CHECKS_THREADS)
+
+# Report of the paths from scan_en in a mode, at SS and FF, on the routed netlist and its extraction
+# (a report, not a check: the sign-off command's timing judges these paths)
+SCAN_EN_LAYOUT ?= build/flow
+SCAN_EN_SDC ?= constraints/shift.sdc
+scan-en-report:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in $(CORNERS); do \
+	  spef=$(SCAN_EN_LAYOUT)/final_$$(case $$corner in ss) echo max;; *) echo min;; esac).spef; \
+	  report=$(CHECKS_BUILD)/scan_en_$$corner.txt; rm -f $$report; \
+	  env CHECK_CORNER=$$corner CHECK_NETLIST=$(SCAN_EN_LAYOUT)/final.v CHECK_SPEF=$$spef CHECK_SDC=$(SCAN_EN_SDC) \
+	    CHECK_REPORT=$$report PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_en_report.tcl > $${report%.txt}.log 2>&1 \
+	    || { tail -5 $${report%.txt}.log; exit 1; }; \
+	  grep -E '^(scan|clock)' $$report; \
+	done
 
 # Four-state reset run of the RTL in the simulator
 # the release's RTL: the patched copy for release 1.2

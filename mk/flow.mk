@@ -192,13 +192,14 @@ $(FLOW_BUILD)/final.def: $(STAMPS)/final.sum
 	cp $(ORFS_RESULTS)/6_final.def $@
 final: $(FLOW_BUILD)/final.def
 
-# Hand-off views from the final database: timing models one corner a session, so that the fast view
-# keeps its own clock-to-output, and each mode's constraints against the built tree. The views that
-# are committed get a first line that names their generator in place of the tool's own.
+# Hand-off views from the final database: timing models one mode and corner a session, so that the
+# fast view keeps its own clock-to-output, and each mode's constraints against the built tree. The
+# shift models carry scan_en's arcs, which the functional models lack because they hold it at 0. The
+# views that are committed get a first line that names their generator in place of the tool's own.
 HANDOFF ?= $(LAYOUT_BUILD)/handoff
 ORFS_VIEWS = $(subst flow/config.mk,flow/views.mk,$(ORFS))
 LEF_GENERATOR = \# Abstract of iwf, written by flow/abstract.tcl (make handoff) from the final database
-LIBERTY_GENERATOR = /* Timing model of iwf in functional mode at $$name, written by flow/abstract.tcl (make handoff) from the final database */
+LIBERTY_GENERATOR = /* Timing model of iwf in $$mode_name mode at $$name, written by flow/abstract.tcl (make handoff) from the final database */
 # $(call generator_line,FILE,LINE): LINE first, in place of a tool's generated-by line
 generator_line = { echo "$(2)"; sed '1{/generated-by/d}' $(1); } > $(1).new && mv $(1).new $(1)
 
@@ -210,11 +211,15 @@ handoff: $(FLOW_BUILD)/final.def
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	rm -f $(ORFS_RESULTS)/iwf.lef $(ORFS_RESULTS)/iwf_*.lib $(ORFS_RESULTS)/iwf_*.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $(ORFS_RESULTS)/views_func.sdc
-	for view in slow:SS typical:TT fast:FF; do \
-	  corner=$${view%:*}; name=$${view#*:}; lib=iwf_$${name,,}.lib; \
-	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner > /dev/null; \
-	  test -s $(ORFS_RESULTS)/$$lib || { echo "handoff: FAIL: no timing model at $$name"; exit 1; }; \
+	for mode in func shift; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(ORFS_RESULTS)/views_$$mode.sdc; done
+	for view in func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF; do \
+	  IFS=: read mode corner name <<< "$$view"; \
+	  case $$mode in \
+	    func) mode_name=functional; lib=iwf_$${name,,}.lib; log=abstract_$$corner;; \
+	    shift) mode_name=shift; lib=iwf_shift_$${name,,}.lib; log=abstract_shift_$$corner;; \
+	  esac; \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=$$log MODE=$$mode CORNERS=$$corner > /dev/null; \
+	  test -s $(ORFS_RESULTS)/$$lib || { echo "handoff: FAIL: no $$mode_name timing model at $$name"; exit 1; }; \
 	  cp $(ORFS_RESULTS)/$$lib $(HANDOFF)/; \
 	  $(call generator_line,$(HANDOFF)/$$lib,$(LIBERTY_GENERATOR)); \
 	done
@@ -243,7 +248,7 @@ handoff: $(FLOW_BUILD)/final.def
 	@ls $(HANDOFF)
 
 # The committed views, copied from the last hand-off for a commit; the rebuilt check compares them
-VIEW_FILES = iwf.lef iwf_ss.lib iwf_tt.lib iwf_ff.lib iwf_pins.csv
+VIEW_FILES = iwf.lef iwf_ss.lib iwf_tt.lib iwf_ff.lib iwf_shift_ss.lib iwf_shift_ff.lib iwf_pins.csv
 .PHONY: views views-compare
 views:
 	@for file in $(VIEW_FILES); do \

@@ -41,6 +41,14 @@ built = "$flow/handoff/iwf_ff.lib"
 committed = "views/iwf_ff.lib"
 
 [[rebuilt]]
+built = "$flow/handoff/iwf_shift_ss.lib"
+committed = "views/iwf_shift_ss.lib"
+
+[[rebuilt]]
+built = "$flow/handoff/iwf_shift_ff.lib"
+committed = "views/iwf_shift_ff.lib"
+
+[[rebuilt]]
 built = "$flow/handoff/iwf_pins.csv"
 committed = "views/iwf_pins.csv"
 

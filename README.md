@@ -128,8 +128,8 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 | `make eco-rtl` | the patched RTL of release 1.2, `rtl/` with `eco/*.patch` applied, into `build/eco/rtl` |
 | `make equivalence-eco` | the ECO's final netlist against the patched RTL |
 | `make own-checks` | the project's checks on a layout: clock trees, Gray buses, clock-gate enables (`gate-enable-report`), SLVT share, outline, scan shift and the four-state reset run (checks of the project) |
-| `make handoff` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into the layout's `handoff` folder |
-| `make views` | copies the LEF, the three timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
+| `make handoff` | GDS, LEF, functional timing models at SS, TT and FF and shift timing models at SS and FF, netlist, SPEF, each mode's SDC and the pin order from the final layout, into the layout's `handoff` folder |
+| `make views` | copies the LEF, the five timing models and the pin order from the last hand-off into `views/`, which sign-off's rebuilt check compares |
 | `make views-compare` | the timing models beside flat timing of the same layout, a few ports of each interface at SS and FF |
 | `make unit` | the unit benches in both simulators, on the release's RTL (13 of 13 pass for release 1.2) |
 | `make frame-wrap` | the long bench run with the first frame pulse at frame 1023, in both simulators (about 6 minutes) |
