@@ -4,6 +4,7 @@
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= 4
 OPENROAD ?= openroad
+STA ?= sta
 PYTHON ?= python3
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
@@ -103,7 +104,7 @@ scan-en-report:
 	  report=$(CHECKS_BUILD)/scan_en_$$corner.txt; rm -f $$report; \
 	  env CHECK_CORNER=$$corner CHECK_NETLIST=$(SCAN_EN_LAYOUT)/final.v CHECK_SPEF=$$spef CHECK_SDC=$(SCAN_EN_SDC) \
 	    CHECK_REPORT=$$report PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(OPENROAD) -exit -no_splash -threads $(CHECKS_THREADS) scripts/scan_en_report.tcl > $${report%.txt}.log 2>&1 \
+	    $(STA) -no_init -exit -threads $(CHECKS_THREADS) scripts/scan_en_report.tcl > $${report%.txt}.log 2>&1 \
 	    || { tail -5 $${report%.txt}.log; exit 1; }; \
 	  grep -E '^(scan|clock)' $$report; \
 	done
