@@ -80,6 +80,14 @@ late, so that skew between the source registers counts and the derates on the cl
 bits share do not. The number of buses must be eight, and a clock whose port's net still reaches a
 source or synchronizer register has no tree and fails the report.
 
+Scan enable report. ``make scan-en-report`` is a report, not a check: the sign-off command's timing
+judges the paths from ``scan_en``. It reads a layout's netlist and extraction (``SCAN_EN_LAYOUT``,
+``build/flow`` by default) with one mode's constraints (``SCAN_EN_SDC``, the shift mode's by default)
+in OpenSTA, one session at SS and one at FF, and writes ``build/checks/scan_en_ss.txt`` and
+``scan_en_ff.txt``: how many scan flop SE pins and clock-gate test pins the constraints hold by case
+analysis, time with a setup or hold check, or leave without one, the worst setup and hold slack on
+them, and the delay from the port to the pins. It has no verdict, so it was not run on a bad input.
+
 Clock-gate enables. The functional constraints are read as for the clock tree, with the extracted
 parasitics. The enable pins are the ``ENA`` pins of every ``ICG`` cell; a gate's enable is captured
 at the gate's clock pin, a gate's delay ahead of its registers. For setup and for hold the worst
