@@ -1,6 +1,6 @@
-# Release 1.2: the elastic buffer's flush handshake, fixed in the RTL and carried into release 1.1's
-# routed layout by an ECO. The RTL change stands as patches in eco/, applied to a copy of rtl/, so
-# that rtl/ stays the frozen RTL that builds release 1.1's layout.
+# Release 1.2: the elastic buffers' flush handshake and the issued windows, fixed in the RTL and
+# carried into release 1.1's routed layout by one ECO. The RTL changes stand as patches in eco/,
+# applied to a copy of rtl/, so that rtl/ stays the frozen RTL that builds release 1.1's layout.
 
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 # relative, because the sign-off's design file and the benches name these files
