@@ -299,8 +299,8 @@ $(LAYOUT_BUILD)/routed.png: $(LAYOUT_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
 	  > $(LAYOUT_BUILD)/routed_picture.log 2>&1 || (tail -20 $(LAYOUT_BUILD)/routed_picture.log; exit 1)
 
-# Every stage from the sources, the project's own checks on the final layout, the hand-off views,
-# which the rebuilt check compares, and then the sign-off command. Each part runs however the one
+# Every stage from the sources, the project's own checks on the final layout (four at a time), the
+# hand-off views, which the rebuilt check compares, and then the sign-off command. Each part runs however the one
 # before it ended, and any failure fails, so the hand-off does not run a failed final stage again.
 # Release 1.2 judges the ECO's layout in build/eco, against the patched RTL. SIGNOFF_FLAGS go to the
 # sign-off command (--release, --record).
@@ -313,7 +313,7 @@ signoff:
 	status=0; \
 	$(MAKE) final || status=1; \
 	$(MAKE) $(FINAL_EQUIVALENCE) -o $(LAYOUT_BUILD)/final.def || status=1; \
-	$(MAKE) -k own-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k -j 4 own-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff $(if $(filter 1.2,$(RELEASE)),FLOW_BUILD=$(ECO_BUILD)) -o $(LAYOUT_BUILD)/final.def || status=1; \
 	$(MAKE) signoff-run || status=1; \
 	exit $$status
