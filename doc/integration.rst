@@ -11,9 +11,11 @@ provide and what it may rely on.
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake fixed by an ECO
-(specification, RTL freeze; units document, Elastic buffer flush). It is not yet signed off (the
-README has its status). For the chip it changes:
+Release 1.2 is release 1.1's routed layout with one ECO that carries two patches to the frozen RTL
+(specification, RTL freeze): the elastic buffers' flush handshake (units document, Elastic buffer
+flush) and the issued windows (units document, Issued windows and rejoin). Its shift constraints
+time ``scan_en``. The README gives its status and the run that signs it off. For the chip it
+changes:
 
 * Nothing at the pins. The outline, the supply pins, every signal pin's shape, layer and position
   and the pin order are release 1.1's, and the rebuilt ``views/iwf.lef`` and ``views/iwf_pins.csv``
@@ -23,22 +25,41 @@ README has its status). For the chip it changes:
   the later reset, nor one entry twice. Before, a lane reset on its own, or two resets of one side
   close together, could pass one stale entry to the core. The chip's reset rules (Resets, below)
   are unchanged. A flush takes about 20 ns, far less than a lane needs to lock again.
+* Symbols issued before a lane event. A symbol issued before a lane reset, a lock loss, an offset
+  write or a lane disable is now sent whole, bit for bit, for that lane's carriers, and
+  ``DROP_COUNT`` does not count them. Before, a lane reset dropped and counted them when the air
+  index lay in frames 512 to 1023, and an air index that moved back after the symbol was issued
+  overwrote its ring window. The lane's carriers join again only once their issued windows have
+  been read, so they can miss the next symbol as well (specification, Carriers, join index and
+  tracking).
+* ``scan_en`` is timed in the shift mode. The shift constraints (``iwf_shift.sdc``) hold only
+  ``test_mode`` and give ``scan_en`` its budget of 40% of the shift period against ``core_clk`` and
+  each ``rx_clk``, so every scan flop's SE pin and every clock gate's test pin has setup and hold
+  against its own clock. The shift timing models ``iwf_shift_ss.lib`` and ``iwf_shift_ff.lib`` carry
+  those arcs (Ports and budgets). In release 1.1 both modes held ``scan_en`` constant, and no path
+  from it was timed. Inside the block it reaches its farthest pins 34.6 ps inside that budget at SS.
 * Spare cells. 455 spare cells in 35 groups stand over the core for later fixes in metal alone
   (specification, Floorplan and clock trees). Their 35 flops are on their domains' clock trees and
   scan chains, together with the ECO's 32 new registers, so some chains are a few flops longer
   than in release 1.1. The spares' gate inputs are tied low and their outputs are open.
-* Timing. The worst setup slack at SS is +40.9 ps against release 1.1's +76.3 ps, inside the
-  block on a lane's new read enable. Clock insertion and skew of ``core_clk`` are unchanged, and the
-  lane clocks' worst insertion rises from 197.0 to 207.9 ps at SS. The timing models are rebuilt
-  from the new layout. The views-compare table below is still release 1.1's.
+* Timing. The worst setup slack at SS is +10.2 ps against release 1.1's +76.3 ps, inside the block
+  on a lane's written index, which the issued-window patch extends; hold is +9.6 ps at FF, as
+  before. ``core_clk`` arrives within 334.9 ps at SS and 219.5 ps at FF with a skew of 70.4 and
+  37.1 ps (337.0 / 220.7 ps and 70.8 / 36.8 ps in release 1.1), and the lane clocks' worst
+  insertion rises from 197.0 to 208.2 ps at SS and from 133.8 to 145.0 ps at FF. The ports'
+  registers sit within 15.6 ps of their clock's mean at SS and 14.9 ps at FF. The timing models are
+  rebuilt from the new layout, and the views-compare table below is made on them.
+* Power: 88.6 mW in the standard cells at TT on the bench workload, against release 1.1's 88.4 mW
+  (Power and IR drop).
 
 Release 1.1
 -----------
 
 Release 1.1 (specification, Release) is release 1.0's RTL with 974 clock gates that synthesis
 infers for load-enabled registers, each gate's branch a small tree of its own. Its layout is the one
-that main builds since bb65a04 (run record Recorded whole sign-off of the tree trials' layout), and
-the release run signed it off (run record Release 1.1). For the chip it changes:
+that main builds with ``RELEASE=1.1`` (built first at bb65a04, run record Recorded whole sign-off of
+the tree trials' layout), and the release run signed it off (run record Release 1.1). For the chip it
+changes:
 
 * Nothing in the outline (474.12 x 317.52 um), the supply pins, the pin regions or any pin's
   edge and layer. The pin placer placed the pins anew within the same regions, though: 935 of
@@ -118,19 +139,18 @@ What the views leave out:
 
 ``make views-compare`` sets a few ports of each interface in the SS and FF models beside flat timing
 of the same layout (netlist, parasitics and the functional constraints), and writes the table
-(``views_compare.txt``) into the hand-off folder. On release 1.1's layout (run record Release 1.1,
-the table made on the release run's hand-off), the setup and hold of the 10 compared inputs agree
-with flat timing within 6 ps at SS and FF. The latest clock-to-output of the 6 compared outputs
-reads 14 to 32 ps early and the earliest 13 to 28 ps late, which is the 5% derate that the arcs
-leave out (release 1.0's models: inputs within 9 ps, outputs 15 to 35 ps early and 11 to 32 ps
-late):
+(``views_compare.txt``) into the hand-off folder. On release 1.2's models (run record Release 1.2),
+the setup and hold of the 10 compared inputs agree with flat timing within 6 ps at SS and FF. The
+latest clock-to-output of the 6 compared outputs reads 14 to 32 ps early and the earliest 13 to 28
+ps late, which is the 5% derate that the arcs leave out (release 1.1's models gave the same bounds,
+and release 1.0's inputs within 9 ps, outputs 15 to 35 ps early and 11 to 32 ps late):
 
 =================== ============ ============ ============ ============
 output (ps)         model SS     flat SS      model FF     flat FF
 =================== ============ ============ ============ ============
-``m_axis_tvalid``   393 to 586   373 to 611   258 to 367   246 to 382
-``s_axil_rdata[0]`` 551 to 581   523 to 610   331 to 342   315 to 359
-``dl_out[0]``       498 to 533   473 to 560   304 to 319   289 to 334
+``m_axis_tvalid``   400 to 589   380 to 615   261 to 367   248 to 383
+``s_axil_rdata[0]`` 552 to 582   524 to 611   332 to 343   316 to 360
+``dl_out[0]``       497 to 532   472 to 559   303 to 317   288 to 333
 =================== ============ ============ ============ ============
 
 Clocks at the boundary
@@ -362,8 +382,8 @@ nothing. Beyond them the block drops whole carrier-symbols at their turn, counts
 With preamble, gap and FCS a symbol's 16 frames take 30,464 bytes on the wire, 27.3 Gbit/s on
 average, so a 25GbE MAC is too slow. A 50GbE MAC sends them in about 5,180 ``core_clk`` cycles
 against the 4,096 in which the FFT makes them, so it stalls the FFT by up to about 1,100 cycles a
-symbol. That is within the slack, but it leaves only about 700 cycles for pause frames and other
-stalls.
+symbol. That is within the slack, but it leaves only about 400 cycles of the 1,500-cycle budget
+(interface specification, Backpressure) for pause frames and other stalls.
 
 Constraints by mode
 -------------------
@@ -424,6 +444,9 @@ memories' views are typical only, the power figure is an estimate.
 Release 1.1 takes 88.4 mW in its standard cells on the same workload (107.8 mW in release 1.0)
 and the same SRAM power, 259.7 mW in all, and its static drop is 1.31% on VDD and 1.21% on VSS
 (run record Recorded whole sign-off of the tree trials' layout).
+
+Release 1.2 takes 88.6 mW in its standard cells on the same workload and the same SRAM power,
+260.0 mW in all, and its static drop is 1.31% on VDD and 1.21% on VSS (run record Release 1.2).
 
 The specification allows a static drop of 3% on each rail, measured inside the block from its supply
 pins on the M7 straps to every cell and SRAM pin, and the block takes that whole 3%. In the chip the

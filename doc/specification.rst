@@ -491,9 +491,9 @@ The sixteen scan chains each stay in one clock domain (0 to 10 on ``core_clk``, 
 clock-leaf order once the tree stands, so that a shift path rarely crosses two leaves and needs no
 hold cell.
 
-Release 1.2 changes none of this. Its ECO adds the elastic buffers' new cells in free sites beside
-the cells they replace, with every cell of release 1.1 where it was, and seeds spare cells for
-later fixes in metal alone. The spares stand in 35 groups on a grid of seven columns (20 to 452 um
+Release 1.2 changes none of this. Its ECO adds the new cells of both patches in free sites beside
+the cells they replace, with every kept cell of release 1.1 where it was but five that timing repair
+widened and the legalizer placed again, and seeds spare cells for later fixes in metal alone. The spares stand in 35 groups on a grid of seven columns (20 to 452 um
 from the die's west edge, 72 um apart) and five rows (14, 67, 154, 241 and 291 um from its south
 edge). A point that falls on an SRAM or its 4 um halo moves sideways to the nearer free side,
 so the lane front ends, the ring channels, the middle band and the south-east each have a group
