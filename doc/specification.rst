@@ -544,21 +544,24 @@ on the same layout. ``make final RELEASE=1.0`` builds that layout from main, equ
 file (run ``18-release-1.0-variant``). A change to the RTL, the constraints or the flow after it
 makes a new layout, which needs its own release run.
 
-Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final`` builds by
-default: the layout built from commit d6f7710 (run ``24-release-1.1``). ``make signoff
+Release 1.1 is the same RTL with register clock gating by synthesis, which ``make final
+RELEASE=1.1`` builds: the layout built from commit d6f7710 (run ``24-release-1.1``). ``make signoff
 SIGNOFF_FLAGS=--release`` from a fresh clone ended SIGNOFF PASS, its figures equal to those of the
 recorded run on the same layout (run ``23-gated-tree-record``), the standard-cell power goal among
 its checks (88.4 mW against 90), and the project's checks pass on the same layout. Its pins stand
 within release 1.0's pin regions but not at release 1.0's positions (integration notes, Release
-1.1). The hand-off views in ``views/`` are release 1.1's; release 1.0's are those of commit 78326bd,
-and ``make final RELEASE=1.0`` still builds release 1.0's layout, whose rebuilt views equal them
-byte for byte (run ``25-release-1.0-views``).
+1.1). Release 1.1's hand-off views are those committed at d6f7710 and release 1.0's those of commit
+78326bd; ``make final RELEASE=1.0`` still builds release 1.0's layout, whose rebuilt views equal
+them byte for byte (run ``25-release-1.0-views``).
 
 Release 1.2 is release 1.1's layout with the elastic buffers' flush handshake and the issued windows
-fixed by an ECO (RTL freeze, above), which ``make final`` builds by default into ``build/eco``, and
-``signoff/iwf-eco.toml`` is its sign-off configuration, with a frozen set against release 1.1's
-final layout. It is not declared until its whole sign-off with ``--record`` and a release run
-from a fresh clone end SIGNOFF PASS. Release 1.1 is then built with ``make final RELEASE=1.1``.
+fixed by an ECO (RTL freeze, above), and with ``scan_en`` timed in the shift mode. ``make final``
+builds it by default into ``build/eco``, and ``signoff/iwf-eco.toml`` is its sign-off configuration,
+with a frozen set against release 1.1's final layout. Its whole sign-off with ``--record`` (run
+``33-release-1.2-record``) and ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+7bf2fd0 (run ``34-release-1.2``) ended SIGNOFF PASS, and the project's checks pass on the same
+layout. The hand-off views in ``views/`` are release 1.2's, and its abstract and pin order are
+release 1.1's byte for byte.
 
 Test stimulus
 -------------

@@ -36,3 +36,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 31-issued-window-eco,b6a7714,eco,,,0.0096,,,150543,ECO of both patches on release 1.1 final layout: flow setup +10.4 ps after three repair rounds (first build with 0 margin: sign-off -1.0 ps); frozen structure placement crossings pass (2966 added 2456 removed 137 resized 13 moved 9100 nets); equiv FAIL 257 register bits (written_index 15..30); eqcheck INCONCLUSIVE; whole sign-off not run
 32-proved-eco,0f8de45,eco,,,0.0096,,,150543,ECO of both patches with proved cones on release 1.1 final layout: 51709 inputs proved equal 1084 rewired 421/67/2/0 claims refused in four builds; flow setup +10.2 ps after three repair rounds; sign-off equiv structure placement crossings frozen pass (3018 added 2424 removed 69 resized 5 moved 8906 nets); make equivalence-eco EQUIVALENT; scan_en timed on 47274 pins setup +34.6/+1167.8 hold +148.2/+56.7 ps SS/FF; clock trees and Gray buses pass
 33-release-1.2-record,58ba46a,signoff,0.010244,,0.009591,,0,150543,whole sign-off with --record on the run 32 layout: SIGNOFF PASS 30 passed (antenna levels faults record N/A) in 3 h 27 min; standard-cell power 88.583 mW; 19 figures written to runs/signoff.csv
+34-release-1.2,7bf2fd0,signoff,0.010244,0,0.009591,,0,150543,make signoff from a clean clone with --release: SIGNOFF PASS (30 passed; lock N/A in the clone and 1 of 1 on the checkout; record 21 of 21 against run 33) in 4 h 6 min (sign-off command 2 h 40 min); layout and views byte for byte run 32's; views-compare on release 1.2's models
